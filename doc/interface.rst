@@ -3,7 +3,7 @@ Staffa-CCALF interface
 
 This document describes what the block does as seen at its ports and registers.
 It is meant to be complete enough to write a testbench from. The internal structure is in the
-plan (plan.rst).
+Staffa-CCALF plan.
 
 The block receives one CTU's SAO-output luma, then the CTU's Cb block and Cr block of chroma
 source and ALF-output samples. For every chroma sample it forms the seven luma differences of the
@@ -215,8 +215,11 @@ Queue write against DMA read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A record is written into its component's SRAM while the DMA may be reading an earlier record of
-the same component from the same SRAM. The write takes the cycle, and the read waits. The DMA sees
-no difference other than timing, and only a complete record is ever offered to it.
+the same component from the same SRAM. Once the DMA has started a record, its reads go first as
+long as the output buffer has room, so ``stats_valid`` stays high to the record's end. Between
+records, and whenever the output buffer is full, the write goes first. A write can so wait up to
+the length of one record. The DMA sees no difference other than timing, and only a complete
+record is ever offered to it.
 
 Register ring
 -------------
@@ -347,14 +350,18 @@ sets, the pending settings, the settings count and the CTU count, and the config
 after the next status transfer. A record that the DMA was reading is cut short. The DMA recognizes
 the next record by its marker and word count. Both inputs then drop beats up to their next first
 flag, and no picture starts before a new commit. A commit whose busy bit is still set when the core
-leaves reset is taken then, since the staging registers have been held since it began.
+leaves reset is taken then, since the staging registers have been held since it began. The
+exception is a commit that the core had already acknowledged before the reset: it is lost, and the
+configured bit shows that a new commit is needed.
 
 A ring reset alone clears the staging registers, the sticky status bits and the busy bit. The
 core keeps its settings and goes on processing. The node's forwarding register has no reset, so
 bytes pass a node in reset and the hop count still decrements. A node executes only frames whose
 header reaches it at least 4 ``ring_clk`` cycles after ``ring_rst_n`` rises, so the ring master keeps
-that quiet time for the node before its first frame. Each side waits for the other's handshake
-signal to fall after its own reset before starting a new transfer.
+that quiet time for the node before its first frame. After its own reset, a side that requests (the ring for a commit,
+the core for a status transfer) waits for the other side's acknowledge to fall before it raises a
+new request. A side that receives takes a request that it finds high after its own reset, since the
+data behind it have been held since the request rose.
 
 When requests meet
 ------------------
@@ -362,7 +369,7 @@ When requests meet
 ============================================ ================================================================
 Case                                         Outcome
 ============================================ ================================================================
-Queue SRAM write and DMA read, same SRAM     The write goes first. The read waits one cycle.
+Queue SRAM write and DMA read, same SRAM     The read of a started record goes first (Records).
 Luma write and chroma read of stored luma    Never the same CTU store: a store is either filled or read.
 Staging write during a commit                Refused, done clear, refused bit set (Commit above).
 Commit while the pending register is full    Held busy until a picture takes the pending settings.

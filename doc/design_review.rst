@@ -1,0 +1,178 @@
+Staffa-CCALF design review
+==========================
+
+Before design work the plan was reviewed against the requirements, and every finding came with
+a failing case. The adopted findings are folded into the Staffa-CCALF plan and the Staffa-CCALF
+interface. The last column names the bench run (by its plusargs) or the flow run that covers each
+case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 32 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - serious
+     - The CTU edges were taken as the ALF virtual boundary, so in every CTU 64 rows high chroma
+       rows 29 and 30 read luma rows 60 to 62 across the boundary, 128 samples of each block.
+     - The CC-ALF offsets of VVC are applied at the boundary between luma rows 59 and 60, except
+       in a last CTU row of 56 rows or fewer. Rows -1 and 64 stay clamped as a stated departure,
+       since no luma line above or below the CTU is held.
+     - ``+test=boundary``, with last CTU rows of 48 rows (as in 4K) and of 64 rows.
+   * - 2
+     - serious
+     - Sums reached the snapshot only when the next block started. After a picture's last Cr
+       block with idle inputs (8.8 ms for a 4K60 stream on a 4K120 pipe) the last record waited,
+       and at the end of a stream it never left.
+     - An end mark travels with a block's last sample. The snapshot is taken in the slot after
+       the last add and written to the queue at once.
+     - ``+test=boundary``, whose inputs go idle after the last beat.
+   * - 3
+     - serious
+     - One active settings set served luma and chroma a CTU apart. The last CTU of picture P ran
+       with the coefficients of P+1, or the luma of P+1 was framed with the size of P, and a late
+       commit from 4K to 1080p shifted every later CTU.
+     - One commit per picture, and luma waits at a picture start until a commit is pending. Two
+       settings sets, a descriptor with each luma half, and chroma settings read through the
+       sample's own half. Framing checks on both first flags.
+     - ``+test=commit`` (a commit between the two first flags, with a size change) and
+       ``+test=framing``.
+   * - 4
+     - serious
+     - Staging registers could be written while the core copied them, which gave mixed bits
+       (a width going from 0x780 to 0xF00 copied as 0xF80). A ring reset during a commit and a
+       core reset during a status transfer raced in the same way.
+     - The core copies the staging registers into its pending register on the synchronized
+       request and then acknowledges. Staging writes are refused while busy, with a sticky bit.
+       The status word is held until acknowledged.
+     - ``+test=commit`` (a staging write in each ring cycle after COMMIT), ``+test=resets`` and
+       ``+test=minreset``.
+   * - 5
+     - serious
+     - After a core reset or at power-up the core had no valid settings. A reset value framed the
+       next picture wrongly, no reset left ``luma_ready`` unknown, and holding the readies for a
+       copy at a first beat deadlocked.
+     - Luma waits at a picture start until a commit is pending. The configured status bit is
+       cleared by the core reset, and both inputs drop beats up to their next first flag.
+     - ``+test=resets``, ``+test=powerup`` and the four-state simulation of the control outputs
+       after reset.
+   * - 6
+     - serious
+     - A reset of one domain cut transfers. The DMA could not tell that a record was cut short,
+       the upstreams never reached a first flag, an access just after ``ring_rst_n`` rose was
+       lost, and a node in reset broke the ring for the other instance.
+     - A header marker and word count in every record. Inputs drop beats up to their next first
+       flag. The ring's forwarding register has no reset. Each reset's minimum length and the
+       ring master's quiet time are specified.
+     - ``+test=resets`` (each reset alone in mid-traffic, an access right after it) and
+       ``+test=minreset`` (minimum lengths from a random state, in each cycle of a crossing).
+   * - 7
+     - moderate
+     - In an 8x8 corner CTU (a 72x72 picture) a block lasts 32 cycles, and the next block's
+       snapshot overwrote the record before the queue had written it.
+     - A block waits for the snapshot and a free slot. The check was later moved to the block's
+       end (second review, case 2).
+     - ``+test=geometry`` (72x72) and ``+test=stalls``.
+   * - 8
+     - moderate
+     - Framing at 16 beats a row broke partial CTU columns. The last CTU of a 720-wide picture is
+       16 samples wide and sends four luma beats a row.
+     - A CTU ``w`` samples wide sends ``w/4`` luma and ``w/8`` chroma beats a row, counted from
+       the picture size.
+     - ``+test=geometry`` (720x480).
+   * - 9
+     - moderate
+     - With ``scan_en`` held at 1 in ``shift``, the scan-enable tree (about 8,000 loads) and the
+       capture edge went untimed, and so did the lockup hop into the ring chain's tail between
+       unrelated clocks.
+     - In ``shift`` both clocks come from one tester source and are timed together, and
+       ``scan_en`` is left free. ``func`` holds ``scan_en`` at 0.
+     - Early sign-off (``signoff run --early``) and the full sign-off run, in mode ``shift``.
+   * - 10
+     - moderate
+     - A loaded ASAP7 full adder at SS is about 80 ps, not 45. The multiply stage with its 22-bit
+       carry-propagate add came to about 800 ps of 922, and the candidate shift-and-add with its
+       add and clip to about the same.
+     - The product register is in carry-save form and the carry-propagate add moved to the
+       accumulate stage. The candidate adds are split over two stages, and every budget uses
+       80 ps a level.
+     - Placed timing at SS of the first netlist, with the M1, A1 and C1 paths in its run record.
+   * - 11
+     - moderate
+     - With MY and R0 in both SRAM rows, the read pins of the south row faced the die edge, about
+       86 um from the window.
+     - The south row is flipped in y (R180 and MX), so the read pins face the band in both rows.
+     - Floorplan check in CI (macro orientation), and the luma read path of the first placed run.
+   * - 12
+     - not adopted
+     - The locked ceiling of 98,000 cells lets synthesis reach 147,000 cells before the size check
+       fails, three times the estimate.
+     - No change. Synthesis settings alone move the count by half, so the ceiling stays at twice
+       the estimate. The outline comes from the first synthesis at 46% and is frozen at RTL
+       freeze, and utilization is measured against it.
+     - Utilization check in CI, and the die area limit added at RTL freeze.
+
+Second review
+-------------
+
+A second review of the revised plan found six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 32 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - serious
+     - A core reset near a picture boundary, with luma already into picture N+1, sent each input
+       to its next first flag, and the chroma of picture N was paired with the luma of N+1 with
+       no error flagged.
+     - The first beat of each stream carries a 2-bit picture number (``luma_picture``,
+       ``chroma_picture``), and chroma matching drops the picture of whichever stream is older
+       (Staffa-CCALF interface, Framing).
+     - ``+test=resets`` (a core reset with luma in the next picture) and ``+test=framing``.
+   * - 2
+     - moderate
+     - A 4x4 block could overwrite the previous block's snapshot before the queue had written it.
+     - The check moved to the block's end. The last sample of a block is issued only when no
+       record is pending in the datapath and the component has a free slot, so full-size blocks
+       never wait.
+     - ``+test=geometry``, ``+test=stalls`` (8x8 pictures with a throttled DMA) and
+       ``+test=queue``.
+   * - 3
+     - serious
+     - The commit handshake deadlocked when the request was high as the core left reset, and the
+       status handshake likewise after a ring reset.
+     - After its own reset a receiver takes a request that it finds high, since the data has been
+       held since the request rose. Only a requester waits for a low acknowledge.
+     - ``+test=resets`` (a core reset across the COMMIT write) and ``+test=minreset``.
+   * - 4
+     - serious
+     - A second commit could overwrite pending settings that no picture had used yet.
+     - The core copies and acknowledges a commit only when its pending register is empty. The
+       second commit stays busy and its staging registers are protected.
+     - ``+test=commit`` (a second commit behind a pending one).
+   * - 5
+     - serious
+     - With one ring node in reset, the next node could execute writes addressed to the first.
+     - Every node decrements the hop field of a header byte from the byte alone, in reset too, so
+       positions hold.
+     - ``+test=resets`` (frames of hop 0 and 1 while the node is in reset).
+   * - 6
+     - serious
+     - After an early ``chroma_first``, the stored luma CTUs of the old picture were never
+       released and the luma input stalled for good.
+     - A ``chroma_first`` that meets a stored CTU without the first-CTU flag discards that CTU and
+       waits for the next one.
+     - ``+test=framing`` (``chroma_first`` with two CTUs stored).

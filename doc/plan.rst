@@ -1,0 +1,419 @@
+Staffa-CCALF plan
+=================
+
+Staffa-CCALF gathers the statistics that the encoder firmware needs to choose cross-component
+ALF filters. For every chroma sample the block forms the seven luma differences of the CC-ALF
+diamond and the chroma residual (source minus ALF output). It sums their 36 correlation terms
+over each 32x32 chroma block, measures the squared error of each candidate filter against
+filter-off, and sends one record per block to the statistics DMA. The block is ``ccalf_stats``,
+closed flat on ASAP7 at 1.05 GHz (0.952 ns) with ten fakeram_256x64 SRAMs and about 49,000 cells.
+Ports, registers, stream framing and the record layout are specified in the Staffa-CCALF
+interface, and are not repeated here.
+
+Context and cycle budget
+------------------------
+
+The SoC has two instances of the block, one per encoder pipe. Each carries 4K120 10-bit 4:2:0
+video, and the pair carries 8K60. The clock follows from the CTU rate of one pipe.
+
+============================================ =============================================
+Figure                                       Value
+============================================ =============================================
+CTUs of 64x64 in a 3840x2160 picture         60 x 34 = 2,040 (the bottom row is 48 rows)
+CTUs per second at 120 frames/s              244,800
+Cycles per CTU                               4,096
+Clock needed                                 244,800 x 4,096 = 1.003 GHz
+Clock used                                   1.05 GHz, 4,289 cycles per CTU
+Margin for CTU-boundary bubbles              4.5%, or 193 cycles per CTU
+============================================ =============================================
+
+A CTU brings two 32x32 chroma blocks (Cb, then Cr), 2,048 chroma samples in 4,096 cycles, so
+the datapath takes one chroma sample every two cycles. In the same time the luma side takes
+1,024 beats of four samples (one every four cycles on average) and the chroma side 512 beats
+(one every eight cycles). The block itself adds no bubble at block or CTU changes, so the whole
+margin is left to the streams upstream. At 1.05 GHz a 4K picture takes 8,355,840 cycles, which
+is 7.96 ms of the 8.33 ms frame period. The bench's workload run (``+test=workload``) measures
+the cycles per CTU with both inputs always valid and the DMA always ready.
+
+Units
+-----
+
+================= ================================================================================
+Unit              Work
+================= ================================================================================
+``luma_store``    Eight SRAMs as two halves (ping-pong) of four row-phase banks. Writes luma beats,
+                  reads four rows at a time and rotates them into the window register. Holds the
+                  two left-edge column registers (``edge_column``).
+``chroma_unpack`` Two-beat input buffer (``beat_buffer``). Forms the residuals and hands out one
+                  pair of chroma samples at a time.
+``ctu_seq``       Counts beats, CTUs and blocks from the picture size, checks the first flags,
+                  issues the read addresses and the tap selects for padding, and marks each
+                  block's first and last sample.
+``diamond_unit``  Selects the diamond columns and rows in the window, forms d0 to d6 and loads
+                  the operand register with the residual and the block marks.
+``corr_array``    18 ``corr_lane`` units. Each lane owns two of the 36 terms, with a radix-4 Booth
+                  multiplier, two 32-bit accumulators and two snapshot registers.
+``cand_dist``     ``CAND_FILTERS`` ``cand_lane`` units, one per candidate filter, the error
+                  snapshot and the best-index search.
+``stats_queue``   Two SRAMs, one for Cb records and one for Cr, with six record slots each. Builds
+                  the header, writes the snapshot and serves the DMA port.
+``ring_node``     The ring domain. Ring node, staging registers, sticky status bits and the ring
+                  side of the commit and status handshakes.
+``core_settings`` Pending register, the two active settings sets, the core side of both
+                  handshakes, the settings count and the status word.
+``sram_256x64``   fakeram_256x64 behind its own clock gate.
+``clock_gate``    The kit's ICG, with ``scan_en`` on its test enable.
+``sync_2ff``      Two-flop synchronizer for one level signal.
+``reset_sync``    Two-flop reset synchronizer, one per clock domain.
+================= ================================================================================
+
+Pipeline
+--------
+
+============ ================= ===========================================================================
+Stage        Unit              Work
+============ ================= ===========================================================================
+W            ``luma_store``    Luma beat written to bank (row mod 4) of the write half, at address
+                               (row/4)*16 + col/4.
+U            ``chroma_unpack`` Two-beat buffer, residual r = src - alf, one sample every two cycles.
+L0           ``ctu_seq``       Read addresses for the four banks of the read half, one read per bank per
+                               chroma pair.
+L1           ``luma_store``    SRAM read, half select and row-phase rotation into the window register.
+D1           ``diamond_unit``  Column select, padding, differences d0 to d6, residual aligned, into the
+                               operand register.
+M1           ``corr_lane``     Phase operand select, Booth recoding and reduction, product register in
+                               carry-save form.
+A1           ``corr_lane``     3:2 row and 32-bit add into the accumulator, or a load of the product at a
+                               block's first sample.
+C1 to C5     ``cand_lane``     Shift-and-add to carry-save, add with rounding and clip, error, square,
+                               accumulate.
+Q            ``stats_queue``   Snapshot words written into the component's SRAM, then read out to the DMA.
+============ ================= ===========================================================================
+
+Luma store
+~~~~~~~~~~
+
+A 64-bit SRAM word holds four luma samples of one row in bits 39:0. Bits 63:40 are written as
+zero and never read. Row ``r`` of a CTU goes to bank ``r mod 4``, so one read of word ``m`` in
+each bank returns the four rows 2y-1 to 2y+2 that chroma row ``y`` needs, for chroma columns
+``2m`` and ``2m+1``. Because 2y-1 is always 1 or 3 mod 4, the row-phase rotation has only two
+settings. The window keeps luma column 4m-1 from the previous word. At m = 0 it takes that
+column from the left-edge register instead, or repeats column 0 at the picture's left edge.
+
+Two edge-column registers alternate by CTU. One serves the current CTU, and the other captures
+column 63 from the window reads of the Cb pass, where the last pair of each chroma row reads
+word 15 of every row. All padding, including the ALF virtual boundary and the clamps at the CTU
+top and bottom, is done by selecting in the window and never by a second read. The rules are in
+the Staffa-CCALF interface, section Padding.
+
+The write half takes the luma of CTU n+1 while the read half serves the chroma of CTU n. A half
+is released when the last pair of its Cr block is issued, or when its CTU is discarded.
+
+Correlation and candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane multiplies its fixed operand by one partner in the first cycle of a sample and by
+another in the second, which covers the 28 terms di*dj, the seven di*r and r*r on 18
+multipliers. Each phase has its own accumulator and snapshot register in the lane, on clocks
+gated by phase.
+
+A block's last sample carries an end mark down both pipes. In the slot after its last add each
+accumulator is copied into its snapshot register, and the next block's first product is loaded
+rather than added, so there is no bubble between blocks. The record is written to the queue at
+once, and a stream's last record leaves without any further input. The sequencer issues the last
+sample of a block only when no record is still pending in the datapath and the component has a
+free slot. Full-size blocks never wait on this. A 4x4 block (32 cycles, in an 8x8 CTU) can wait
+a few cycles.
+
+Each candidate lane holds seven coefficients of the current component, each 0 or plus or minus
+2^k with k from 0 to 6. Multiplying is then a shift, and the seven shifted differences are
+summed by shift-and-add. The lane rounds, clips, adds the result to the ALF output and sums the
+squared error against the source. At the block end the errors are compared one per cycle against
+the filter-off error (term 35), and the best index goes into the header.
+
+Settings
+~~~~~~~~
+
+Firmware writes the staging registers over the ring and commits them once per picture. The core
+copies a commit into its pending register, and a picture start moves the pending settings into
+the free one of two active sets. Each luma half carries a descriptor (settings set, CTU
+position, width and height, first-CTU and last-CTU flags), and every chroma stage reads geometry
+and coefficients through its own sample's half. The luma of picture P+1 and the chroma of
+picture P therefore never share settings, and nothing has to switch at one instant.
+
+Sizes and margins
+-----------------
+
+========================= =========================================================== ===================
+Item                      Derivation                                                  Result
+========================= =========================================================== ===================
+Luma half                 64x64 samples / 4 per word = 1,024 words = 4 banks x 256    one CTU per half
+Edge columns              2 registers x 64 rows x 10 bits                             1,280 flops
+Differences, residual     difference of two 10-bit samples, -1023 to 1023             11 bits signed
+Products                  1023^2 = 1,046,529 < 2^20                                   21 bits signed
+Correlation sums          1,024 x 1023^2 = 1,071,645,696 < 2^31                       32 bits, no overflow
+Candidate sum ``s``       7 x 64 x 1023 = 458,304 < 2^19                              20 bits signed
+Offset (s + 64) >> 7      -3,580 to 3,581 before the clip                             clipped to 10 bits
+Candidate errors          e = src - f lies in -1023 to 1023, as r does                32 bits, no overflow
+Record                    1 header + 18 sum words + ceil(4/2) error words              21 words
+Record slot               slot x 32 + word, six slots per component                   192 of 256 words
+Queue depth               six CTUs x 4,096 cycles = 24,576 cycles                     23.4 us of DMA stall
+DMA load                  2 records x 21 words per 4,096 cycles                       about 1% of the port
+Signal pins               4 clock and reset, 45 luma, 85 chroma, 67 stats,            250
+                          16 ring, 33 scan
+========================= =========================================================== ===================
+
+The correlation sums stay below 2^30, so the 32-bit accumulators have a bit to spare. The queue
+absorbs a DMA stall of up to 23.4 us. Beyond that the next block's last sample waits for a slot,
+chroma stalls and then luma, and no record is dropped.
+
+``CAND_FILTERS`` is planned at 4. The requirements accept 2 to 4, and the value will follow
+from the cell count of the first synthesis at 4 against the requirements' 49,000, each lane
+being worth about 1,500 cells. Throughput is the same at any value.
+
+Timing plan
+-----------
+
+The core period is 952 ps. Less 30 ps of setup uncertainty and with 5% OCV on the data path,
+about 922 / 1.05 = 878 ps is left for clock-to-Q, logic, wire and setup. At SS with LVT cells
+(the base Vt, with SLVT held to 32% of cells) a flop's clock-to-Q is about 65 ps, and we
+budget 80 ps for each loaded full-adder level.
+
+=========================== ===== ================================================== ============== ==============
+Path                        Stage Makeup                                             Budget         Left of 878 ps
+=========================== ===== ================================================== ============== ==============
+Luma read                   L1    SRAM clock-to-data 218 ps plus 10% derate, half    480 ps         400 ps
+                                  select, row-phase rotation, about 70 um of wire    (estimate)     (estimate)
+Multiply                    M1    operand fan-out to eight lanes, operand select,    600 ps         280 ps
+                                  Booth recoding, three 3:2 levels to carry-save
+Accumulate with block clear A1    3:2 row, 32-bit prefix add, load select            450 ps         430 ps
+Candidate shift-and-add     C1    coefficient shift, four 3:2 levels to carry-save   500 ps         380 ps
+=========================== ===== ================================================== ============== ==============
+
+The SRAM has only a typical view, so the luma read figures are estimates. The constraints give
+the SRAM twice the cell derate (10%) to cover it. All four figures include clock-to-Q and setup.
+
+The luma read and the accumulate are one cycle by architecture. If placed timing misses either,
+the RTL is changed, never the constraints. Every port is registered and every ready comes from a
+flop. The tightest port is the chroma input, whose 480 ps budget leaves 442 ps from the west
+edge to the first flop.
+
+Clocks, resets and crossings
+----------------------------
+
+============ ================== ================== ================== =====================
+Clock        Pin                ``func``           ``shift``          Uncertainty
+============ ================== ================== ================== =====================
+``clk``      south edge, centre 0.952 ns           5.0 ns             30 ps setup, 8 ps hold
+``ring_clk`` north edge         10.0 ns, unrelated 5.0 ns, same       300 ps setup, 8 ps hold
+                                to ``clk``         source as ``clk``
+============ ================== ================== ================== =====================
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pin. Each feeds a
+``reset_sync`` in its own domain, and every other flop has a synchronous reset or none. The
+synchronizer flops have no asynchronous reset either, since the kit's scan flops have none. A
+reset must stay low for at least 4 cycles of its own clock with the clocks running, which the
+synchronizer turns into at least three cycles of internal reset. One cycle is enough for every
+flop with a reset, including the handshake synchronizers. A domain leaves reset 2 or 3 cycles
+after its pin rises, and its readies fall 2 or 3 cycles after the pin falls. The ring master
+sends a node no frame within 4 ``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+A reset of one domain alone leaves the other consistent. The core reset clears the stored luma,
+the queue, the settings and the counts. The ring reset clears the staging registers, the sticky
+bits and the busy bit. The ring's forwarding register has no reset, and every node decrements
+the hop field of a header byte even in reset, so a node in reset still counts as a position and
+the other instance stays reachable. The outcome of each reset is given in the Staffa-CCALF
+interface, section Resets.
+
+Crossings
+~~~~~~~~~
+
+Two four-phase handshakes cross between the domains, each built from a pair of ``sync_2ff``.
+
+================================ ================ ========================================================
+Signal                           Direction        Scheme
+================================ ================ ========================================================
+``rst_n``, ``ring_rst_n``        pin to domain    reset synchronizer
+Commit request and acknowledge   both ways        two-flop synchronizers
+Staging registers                ring to core     qualified by the synchronized commit request
+Status request and acknowledge   both ways        two-flop synchronizers
+Status word                      core to ring     qualified by the synchronized status request
+================================ ================ ========================================================
+
+For a commit the ring raises the request with the staging registers already held, since the ring
+node refuses staging writes while busy. The core copies the staging registers into its pending
+register when it sees the request and the pending register is empty, then raises the
+acknowledge. A second commit therefore stays busy until a picture has taken the first. The status
+word goes the other way and is held from its request until it is acknowledged. Every crossing
+path is bounded to one core period, the specification's limit for crossings, with no hold check
+between the unrelated clocks.
+
+After its own reset a receiver takes a request that it finds high, because the data has been
+held since the request rose. Only a requester waits for a low acknowledge before it starts.
+This avoids a deadlock when one side leaves reset with a request already up.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``clock_gate`` wrappers. There is one for each SRAM, the accumulators and the
+snapshots of each phase, each candidate lane, the error snapshot, the operand and coefficient
+registers, each edge-column register, the pending register, each settings set and the staging
+registers. ``scan_en`` drives the test enable of every gate, so all clocks run in shift. The
+clock trunks, from the clock pin through the last gating level, route on M5 and M6 only, and the
+leaves below the gates route freely.
+
+Modes
+-----
+
+========= ============ ========================= ==================================================
+Mode      ``scan_en``  Clocks                    Port budgets
+========= ============ ========================= ==================================================
+``func``  held at 0    ``clk`` 0.952 ns,         luma 380 ps, chroma 480 ps, stats 430 ps, ring 4 ns,
+                       ``ring_clk`` 10 ns        scan ports 476 ps
+``shift`` free         both 5.0 ns from one      1.0 ns on every port
+                       tester source
+========= ============ ========================= ==================================================
+
+In ``shift`` both clocks are timed together, so the lockup hop from the core chains into the ring
+domain's tail is timed. Because ``scan_en`` is free, shift, capture and the scan-enable tree are
+all timed at 200 MHz. The chain that ends in the ring domain has its ``scan_out`` timed on
+``ring_clk``.
+
+Floorplan
+---------
+
+The core is a 1.3:1 rectangle at 46% starting utilization, counting standard cells and SRAMs.
+
+=============================== ======================================== ===============
+Item                            Derivation                               Result
+=============================== ======================================== ===============
+Standard cells                  49,000 x about 0.15 um2                  7,350 um2
+SRAMs                           10 x 16.72 x 42 um                       7,022 um2
+Core area at 46%                14,372 / 0.46                            31,240 um2
+Core at 1.3:1                   sqrt(31,240 / 1.3) = 155 um high         202 x 155 um
+Band between the SRAM rows      155 - 2 x 42 um                          71 um
+Luma SRAM row                   4 x 16.72 + 2 x 20 um channels           107 um
+=============================== ======================================== ===============
+
+The unit estimates add up to about 41,500 cells and 8,500 flops, so sizing on 49,000 leaves room.
+The outline will be set from the first synthesis, as its cell area after scan replacement plus
+the ten SRAMs at 46% and 1.3:1, and it is frozen at RTL freeze.
+
+::
+
+   north:  ring_in ring_out ring_clk ring_rst_n
+   +--------------------------------------------------------------+
+   |[P0h0 P0h1] [P1h0 P1h1]     ring node, staging     [queue Cb] |
+   |                                                              |
+   | luma_*   write buffer     corr_array        cand_dist        |
+   | chroma_* edges, window    18 lanes around   lanes beside     |-> stats_*
+   |          diamond_unit     the operand bus   the operands     |
+   |                                                              |
+   |[P2h0 P2h1] [P3h0 P3h1]     ctu_seq                [queue Cr] |
+   +--------------------------------------------------------------+
+   south:  clk rst_n scan_en scan_in scan_out
+
+``Pkh0`` and ``Pkh1`` are row phase ``k`` of halves 0 and 1. Data enters on the west and leaves
+on the east.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+An unflipped fakeram_256x64 has all its pins on the west edge in M4. The read data (``rd_out``)
+takes the lower 18 um, and the address, write enable and clock sit in the top 4 um.
+
+====================== ===================== ============ =====================================
+SRAMs                  Place                 Orientation  Pins
+====================== ===================== ============ =====================================
+Half 0, phases 0 and 1 north row             MY           east edge, read data toward the band
+Half 1, phases 0 and 1 north row             R0           west edge, read data toward the band
+Half 0, phases 2 and 3 south row             R180         east edge, read data toward the band
+Half 1, phases 2 and 3 south row             MX           west edge, read data toward the band
+Cb queue               north-east corner     R0           west edge, toward the core
+Cr queue               south-east corner     R0           west edge, toward the core
+====================== ===================== ============ =====================================
+
+The luma SRAMs sit in two rows flush with the north and south edges, starting at the west edge.
+Each row phase is a pair whose pin edges face a 20 um channel, where its half select sits, and
+the pairs stand back to back. The south row is flipped in y so that in both rows the read-data
+pins face the band and the address and clock pins face the die edge. The window and the diamond
+unit lie in the band, within about 70 um of the read pins of every bank. Every SRAM has a 2 um
+keep-out halo.
+
+Pins
+~~~~
+
+======= ============================================================= ====== =======================================
+Side    Ports                                                         Layer  Place
+======= ============================================================= ====== =======================================
+West    ``luma_*``, ``chroma_*`` (130)                                M4     within the band between the SRAM rows
+East    ``stats_*`` (67)                                              M4     between the queue SRAMs
+North   ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out`` (18)  M5     middle fifth of the edge, over the
+                                                                             ring node
+South   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``    M5     clock and resets at the centre, each
+        (35)                                                                 chain's pair at the middle of its strip
+======= ============================================================= ====== =======================================
+
+Manufacturability rules
+-----------------------
+
+The product's three rules only tighten the kit. The flow's kit set-up step applies them at build
+time to a run-time copy of the kit's track, routing-layer and padding set-up under the build
+folder. The kit is not changed, and none of its files enter the repository.
+
+================================= ======================================================================
+Rule                              How the flow applies it
+================================= ======================================================================
+One M7 track in three reserved    The kit's M7 grid (offset 0.016 um, pitch 0.064 um) is replaced by
+                                  the two free tracks of each group of three, at a 0.192 um pitch.
+                                  Tracks at x = 0.016 + 0.192k um from the die origin stay with the
+                                  top, for signal and power wires alike.
+Clock trunk on M5 and M6          Clock nets from the root through the last gating level get M5 and
+                                  M6 as their only routing layers.
+Padding of one site               Flops, clock gates and every cell with four or more signal inputs,
+                                  found from the cell LEFs, get one site (0.054 um) on each side.
+================================= ======================================================================
+
+Losing a third of M7 matters most over the correlation array, where the wide difference and
+residual buses fan out to the lanes. Padding adds about 0.03 um2 to each padded cell, which for
+the 8,500 estimated flops alone is 0.8% of the core. The project's own scripts report all three
+rules on the final layout. They show no block wire on a reserved M7 track, no clock trunk wire
+below M5, and every padded cell placed legally with its padding.
+
+Power grid and IR drop
+----------------------
+
+===== =========================================================== ===========================
+Layer Use                                                         Width and pitch
+===== =========================================================== ===========================
+M1    rails along the rows                                        follow pins
+M2    rails over the M1 rails                                     follow pins
+M5    vertical straps, also across the SRAMs' M4 supply pins      0.12 um every 5.4 um
+M6    horizontal straps                                           0.288 um every 5.4 um
+M7    VDD and VSS straps, the block's power pins                  0.032 um every 5.376 um
+===== =========================================================== ===========================
+
+The M7 straps have minimum width and take the two free tracks of one group of three, VDD on the
+first and VSS on the second, every 28 groups. The reserved tracks on either side stay clear. The
+top's M8 straps cross the M7 straps, and the IR analysis feeds each rail at those crossings, at
+the pitch given in the integration notes.
+
+The limit is 2% static drop on each of VDD and VSS at the power of the workload run, with each
+SRAM taken as 3 mW when active (30 mW for the ten). The block's 2% covers its own grid from the
+M7 pins down, and the top's drop adds to it.
+
+Scan
+----
+
+Every flop becomes a scan flop of the kit, on 16 chains balanced to one flop and shifted at
+200 MHz. The flow swaps the flops for scan flops after synthesis and stitches the chains by
+location after global placement. With the estimated 8,500 flops a chain is about 530 flops long,
+so a full load takes about 2.7 us. The scan ports are declared in the RTL with the outputs tied
+low, and the stitched chains take them over.
+
+The ring domain's flops form the tail of one chain, behind a lockup latch that holds the last
+core bit for half a cycle across the two clock trees. No chain ends on a synchronizer's first
+stage, so a first stage never drives a port.
