@@ -176,15 +176,15 @@ which the blocks were processed: Cb then Cr of each CTU, CTU by CTU. Word 0 goes
 ``stats_last`` is high with the last word. ``stats_valid`` never falls within a record while the
 core is out of reset, and the record's words stay stable while ``stats_ready`` is low.
 
-With ``N`` = ``CAND_FILTERS`` candidates (4 in this design) a record has ``19 + ceil(N/2)`` words,
-21 for four candidates.
+With ``N`` = ``CAND_FILTERS`` candidates (2 in this design, from 2 to 4 by parameter) a record has
+``19 + ceil(N/2)`` words, 20 for two candidates.
 
 ======== ==========================================================================
 Word     Contents
 ======== ==========================================================================
 0        header, below
 1 to 18  word ``1+k`` holds sum ``2k`` in bits 31:0 and sum ``2k+1`` in bits 63:32
-19, 20   word ``19+k`` holds the error of candidate ``2k`` in bits 31:0 and of
+19 on    word ``19+k`` holds the error of candidate ``2k`` in bits 31:0 and of
          candidate ``2k+1`` in bits 63:32 (zero where there is no such candidate)
 ======== ==========================================================================
 

@@ -144,6 +144,8 @@ module cand_dist #(
   assign record_pending = (operand_valid & operand_last) | (|stage_last) | copy_error | search_active
                         | record_valid;
 
+`ifndef SYNTHESIS
   snapshot_free: assert property (@(posedge clk) disable iff (!rst_n) !copy_error || !record_valid);
+`endif
 
 endmodule

@@ -1,6 +1,6 @@
 // Staffa-CCALF cross-component ALF statistics engine, top level
 module ccalf_stats #(
-  parameter int CAND_FILTERS = 4
+  parameter int CAND_FILTERS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -25,9 +25,49 @@ module corr_array (
   // Lane table: each lane's fixed operand and its partners in the two phases.
   // Operands 0 to 6 are the differences and 7 is the residual.
   localparam int LANES = 18;
-  localparam int FIXED [LANES]        = '{0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 4, 4, 5, 5, 6, 7};
-  localparam int PARTNER_ZERO [LANES] = '{0, 2, 4, 6, 1, 3, 5, 2, 4, 6, 3, 6, 4, 6, 6, 3, 6, 1};
-  localparam int PARTNER_ONE [LANES]  = '{1, 3, 5, 7, 2, 4, 6, 3, 5, 7, 4, 7, 5, 7, 7, 5, 7, 7};
+
+  // Operand table as {fixed, phase zero, phase one}, three bits each
+  function automatic logic [8:0] lane_operands(input int lane);
+    case (lane)
+      0: return {3'd0, 3'd0, 3'd1};
+      1: return {3'd0, 3'd2, 3'd3};
+      2: return {3'd0, 3'd4, 3'd5};
+      3: return {3'd0, 3'd6, 3'd7};
+      4: return {3'd1, 3'd1, 3'd2};
+      5: return {3'd1, 3'd3, 3'd4};
+      6: return {3'd1, 3'd5, 3'd6};
+      7: return {3'd2, 3'd2, 3'd3};
+      8: return {3'd2, 3'd4, 3'd5};
+      9: return {3'd2, 3'd6, 3'd7};
+      10: return {3'd3, 3'd3, 3'd4};
+      11: return {3'd3, 3'd6, 3'd7};
+      12: return {3'd4, 3'd4, 3'd5};
+      13: return {3'd4, 3'd6, 3'd7};
+      14: return {3'd5, 3'd6, 3'd7};
+      15: return {3'd5, 3'd3, 3'd5};
+      16: return {3'd6, 3'd6, 3'd7};
+      17: return {3'd7, 3'd1, 3'd7};
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic int fixed_of(input int lane);
+    logic [8:0] operands;
+    operands = lane_operands(lane);
+    return int'(operands[8:6]);
+  endfunction
+
+  function automatic int partner_zero_of(input int lane);
+    logic [8:0] operands;
+    operands = lane_operands(lane);
+    return int'(operands[5:3]);
+  endfunction
+
+  function automatic int partner_one_of(input int lane);
+    logic [8:0] operands;
+    operands = lane_operands(lane);
+    return int'(operands[2:0]);
+  endfunction
 
   // Position of the product of operands i and j in the record.
   function automatic int term_index(input int first, input int second);
@@ -123,16 +163,18 @@ module corr_array (
       .phase_one           (phase_one),
       .select_zero         (select_zero),
       .select_one          (select_one),
-      .fixed_operand       (operand[FIXED[l]]),
-      .phase_zero_operand  (operand[PARTNER_ZERO[l]]),
-      .phase_one_operand   (operand[PARTNER_ONE[l]]),
-      .sum_zero            (record_sum[term_index(FIXED[l], PARTNER_ZERO[l])*32 +: 32]),
-      .sum_one             (record_sum[term_index(FIXED[l], PARTNER_ONE[l])*32 +: 32])
+      .fixed_operand       (operand[fixed_of(l)]),
+      .phase_zero_operand  (operand[partner_zero_of(l)]),
+      .phase_one_operand   (operand[partner_one_of(l)]),
+      .sum_zero            (record_sum[term_index(fixed_of(l), partner_zero_of(l))*32 +: 32]),
+      .sum_one             (record_sum[term_index(fixed_of(l), partner_one_of(l))*32 +: 32])
     );
   end
 
   // The sequencer holds a block's last sample until record_pending falls, so a copy
   // should never find the previous record still waiting.
+`ifndef SYNTHESIS
   snapshot_free: assert property (@(posedge clk) disable iff (!rst_n) !(end_one || copy_one) || !record_valid);
+`endif
 
 endmodule

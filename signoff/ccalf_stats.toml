@@ -3,9 +3,9 @@ include = "signoff/ccalf_stats.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,3 +27,8 @@ reason = "scan flops replace the plain ones and the chains are stitched after gl
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_ring"]
+reason = "lockup latch between the core-clock part of scan chain 8 and its ring-clock tail"

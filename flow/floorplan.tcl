@@ -1,0 +1,171 @@
+# Scan replacement, outline, SRAM placement, pins, taps
+# Usage: openroad -exit flow/floorplan.tcl
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# Kit, netlist, constraints
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $sram_lef
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $flow_dir/synth.v
+link_design $top
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Scan replacement
+# Each DFFHQN becomes the SDFH of its drive, under its own name. The scan input stays open until
+# the chains are stitched after global placement.
+set scan_enable [$block findNet scan_en]
+set replaced 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_map $master_name]} continue
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
+    lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_map $master_name]] $name]
+  foreach {pin net} $connections { [$scan_inst findITerm $pin] connect $net }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr replaced
+}
+puts "scan replacement: $replaced flops"
+
+# ABC's buffer chains on high-fanout nets are removed; the resizer rebuilds them once placed
+remove_buffers
+
+read_sdc $sdc_func
+
+# Outline from the netlist's area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set site_width 0.054
+set row_height 0.270
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
+set core_width  [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+set core_x0 $die_margin
+set core_y0 $die_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $die_margin}]
+set die_y1  [expr {$core_y1 + $die_margin}]
+puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.1f um2)" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+
+initialize_floorplan -site $site -die_area "0 0 $die_x1 $die_y1" \
+  -core_area "$core_x0 $core_y0 $core_x1 $core_y1"
+# The netlist's cell area stays in the database, so later checks can hold the outline to it
+odb::dbDoubleProperty_create $block start_cell_area_um2 $cell_area
+source $kit_dir/make_tracks.tcl
+
+# SRAMs, found by master, then placed by name
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { dict set srams [$inst getName] $inst }
+}
+set sram_width  [expr {[[$db findMaster $sram_master] getWidth] / double($dbu)}]
+set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
+
+# The SRAM's M4 pins lie 0.060 um above a multiple of 0.048 um, as the M4 tracks do: a row in
+# R0 or MY sits on a multiple of 0.048, and a row flipped in y 0.024 above one.
+set pin_grid 0.048
+set north_y [expr {floor(($core_y1 - $sram_height) / $pin_grid) * $pin_grid}]
+set south_y [expr {ceil(($core_y0 - 0.024) / $pin_grid) * $pin_grid + 0.024}]
+set placed {}
+
+# Luma rows: pairs whose pin edges face a channel, pairs back to back, from the west edge
+dict for {side banks} $luma_banks {
+  set y [expr {$side eq "north" ? $north_y : $south_y}]
+  set x $core_x0
+  set index 0
+  foreach {name orient} $banks {
+    if {![dict exists $srams $name]} { error "SRAM $name not found" }
+    place_macro -macro_name $name -location "$x $y" -orientation $orient -exact
+    lappend placed $name
+    set x [expr {$x + $sram_width + ($index % 2 == 0 ? $luma_channel : 0.0)}]
+    incr index
+  }
+}
+
+# Queue SRAMs in the east corners, unmirrored, pins facing west
+dict for {side name} $queue_banks {
+  if {![dict exists $srams $name]} { error "SRAM $name not found" }
+  set y [expr {$side eq "north" ? $north_y : $south_y}]
+  set x [expr {$core_x1 - $sram_width}]
+  place_macro -macro_name $name -location "$x $y" -orientation R0 -exact
+  lappend placed $name
+}
+
+foreach name [dict keys $srams] {
+  if {$name ni $placed} { error "SRAM $name has no place in the floorplan" }
+}
+
+# Keep-out halo on every SRAM
+set halo [expr {round($macro_halo * $dbu)}]
+dict for {name inst} $srams {
+  if {[$inst getHalo] eq "NULL"} { odb::dbBox_create $inst $halo $halo $halo $halo }
+  $inst setPlacementStatus FIRM
+}
+
+# Pins
+# Clock and core reset sit at the middle of the south edge. Scan ports follow the chains'
+# strips from west to east, each chain's input and output side by side.
+proc track_x {x} { expr {0.012 + round(($x - 0.012) / 0.048) * 0.048} }
+set middle [expr {($core_x0 + $core_x1) / 2.0}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location "[track_x $middle] 0" \
+  -pin_size {0.024 0.240} -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_vertical -location "[track_x [expr {$middle + 1.0}]] 0" \
+  -pin_size {0.024 0.240} -force_to_die_boundary
+place_pin -pin_name scan_en -layer $pin_layer_vertical -location "[track_x [expr {$middle - 1.0}]] 0" \
+  -pin_size {0.024 0.240} -force_to_die_boundary
+set strip [expr {$core_width / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set x [expr {$core_x0 + ($chain + 0.5) * $strip}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
+    -location "[track_x [expr {$x - 0.5}]] 0" -pin_size {0.024 0.240} -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
+    -location "[track_x [expr {$x + 0.5}]] 0" -pin_size {0.024 0.240} -force_to_die_boundary
+}
+
+# West data pins in the band between the luma rows, ring pins over the middle of the north edge
+set band_low  [expr {round($core_y0 + $sram_height + $macro_halo)}]
+set band_high [expr {round($core_y1 - $sram_height - $macro_halo)}]
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [port_names [dict get $pin_sides west]] -region left:$band_low-$band_high
+set_io_pin_constraint -pin_names [port_names [dict get $pin_sides east]] -region right:$band_low-$band_high
+set_io_pin_constraint -pin_names [port_names [dict get $pin_sides north]] \
+  -region top:[expr {round($core_x0 + $core_width * 0.4)}]-[expr {round($core_x0 + $core_width * 0.6)}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# Taps, with rows cut around the halos
+# Rows left narrower than row_min_width beside an SRAM would get no taps, so they are removed.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+report_design_area
+write_db $flow_dir/floorplan.odb

@@ -1,0 +1,113 @@
+# Flow settings by stage, sourced by every stage script from the repository root
+
+package require json
+
+# Design and paths
+set build_dir   [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set flow_dir    $build_dir/flow
+set kit_dir     $build_dir/kit
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set design      [json::json2dict [read [set design_fd [open $design_json]]]]
+close $design_fd
+set top         [dict get $design top]
+set rtl_files   [dict get $design files]
+set sdc_func    constraints/ccalf_stats_func.sdc
+set sdc_shift   constraints/ccalf_stats_shift.sdc
+
+# Kit
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags      {L R SL}
+set cell_lefs    {}
+foreach vt $vt_tags { lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+set sram_master  fakeram_256x64
+set sram_lef     $platform_dir/lef/$sram_master.lef
+set sram_lib     $lib_dir/$sram_master.lib
+
+# Liberty of one corner (SS, TT or FF) for every Vt, SRAM last
+proc corner_libs {corner} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend libs $::sram_lib
+  return $libs
+}
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+
+set site          asap7sc7p5t
+set tap_master    TAPCELL_ASAP7_75t_L
+set tie_hi        {TIEHIx1_ASAP7_75t_L H}
+set tie_lo        {TIELOx1_ASAP7_75t_L L}
+set buffer_cell   BUFx2_ASAP7_75t_L
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Synthesis
+set clock_period_ps 952
+set flop_lib        $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set abc_script      /opt/orfs/flow/scripts/abc_speed.script
+set adder_extra_map /opt/orfs/flow/platforms/common/lcu_kogge_stone.v
+set abc_load_ff     3.898
+set slvt_max_share  0.32
+
+# Scan replacement and stitching
+set scan_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chains      16
+set scan_ring_chain  8
+set lockup_master    DLLx1_ASAP7_75t_L
+set ring_clock       ring_clk
+set sync_first_stage {(^|\.)meta_reg$}
+
+# Floorplan
+set core_utilization 0.46
+set core_aspect      1.3
+set die_margin       2.16
+set macro_halo       2.0
+set row_min_width    14.0
+set tap_distance     25.0
+set luma_channel     20.0
+set luma_banks {
+  north {u_luma_store.u_bank_h0_p0.u_ram MY u_luma_store.u_bank_h1_p0.u_ram R0
+         u_luma_store.u_bank_h0_p1.u_ram MY u_luma_store.u_bank_h1_p1.u_ram R0}
+  south {u_luma_store.u_bank_h0_p2.u_ram R180 u_luma_store.u_bank_h1_p2.u_ram MX
+         u_luma_store.u_bank_h0_p3.u_ram R180 u_luma_store.u_bank_h1_p3.u_ram MX}
+}
+set queue_banks {
+  north u_stats_queue.u_queue_cb.u_ram
+  south u_stats_queue.u_queue_cr.u_ram
+}
+
+# Pins: side of each port group, and the layers of each side
+set pin_sides {
+  west  {luma_* chroma_*}
+  east  {stats_*}
+  north {ring_clk ring_rst_n ring_in* ring_out*}
+  south {clk rst_n scan_en scan_in* scan_out*}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# Power grid
+set m7_track_offset 0.016
+set m7_track_pitch  0.064
+set m7_strap_width  0.032
+set m7_strap_groups 28
+set m6_m7_cut_pitch {0.34 0.08}
+
+# Placement and routing layers
+set signal_layers    {M2 M7}
+set clock_layers     {M5 M6}
+set place_density    0.62
+set cell_padding     1
