@@ -57,3 +57,17 @@ picture: place
 
 early: place
 	signoff run signoff/ccalf_stats.toml --early $(FLOW)/place.odb --out $(BUILD_DIR)/signoff_early
+
+# CI: function checks of the RTL, unit benches, the four-state check, the flow through placement
+# with its checks, and the constraints of the placed database
+.PHONY: ci ci-function ci-unit
+ci: ci-function ci-unit ci-flow early
+
+ci-function:
+	signoff run signoff/ccalf_stats.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/function
+
+ci-unit:
+	tests/unit/run_datapath.sh
+	tests/unit/run_ring.sh
+	tests/unit/run_queue.sh
+	scripts/four_state.sh

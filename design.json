@@ -60,7 +60,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=queue",
+      "+test=geometry",
+      "+test=boundary",
+      "+test=commit",
+      "+test=framing",
+      "+test=resets",
+      "+test=minreset",
+      "+test=powerup"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,8 +70,8 @@ block is 256 beats. The first beat of a picture carries ``chroma_first`` and the
 ``chroma_picture``. The two streams of one picture carry the same picture number. Upstream numbers
 pictures modulo 4.
 
-The luma of a CTU must be complete before the block accepts its chroma. The block holds the luma
-of two CTUs, so the luma of CTU n+1 can arrive while the chroma of CTU n is processed. The two
+The luma of a CTU must be complete before the block processes its chroma. Up to two chroma beats
+can be accepted earlier and wait in the input buffer. The block holds the luma of two CTUs, so the luma of CTU n+1 can arrive while the chroma of CTU n is processed. The two
 streams must not depend on each other upstream.
 
 Throughput
@@ -93,7 +93,8 @@ luma of one picture and the chroma of the previous one never share settings.
 
 At a picture start the luma input waits until a commit is pending. The luma input holds at most two
 beats in its buffer, so ``luma_ready`` can accept up to two beats of a new picture before it falls
-and stays low until the settings arrive.
+and stays low until the settings arrive. The pending settings are taken when the picture's first
+beat leaves the buffer, which can be up to two beats after that beat was accepted.
 
 Coefficient code
 ~~~~~~~~~~~~~~~~
@@ -139,7 +140,8 @@ Rows and columns are taken from the CTU's own luma, with these substitutions.
   takes its ``+2`` row from luma row 59. Chroma row 30 takes its ``-1``, ``+1`` and ``+2`` rows
   from luma row 60.
 * Column -1 is column 63 of the CTU to the left, or column 0 at the picture's left edge. Column
-  ``2x + 1`` never leaves the CTU.
+  ``2x + 1`` never leaves the CTU. If the chroma side discarded the CTU to the left after a framing
+  error, column -1 is undefined, and so are the sums of the CTU's records.
 
 For example, in a CTU 64 rows high, chroma sample (5, 30) uses luma row 60 for all four diamond
 rows, so ``d0 = d4 = d6 = 0`` and ``d3 = Y(0, -1) - Y0``, ``d5 = Y(0, +1) - Y0``.
@@ -277,7 +279,7 @@ Address                   Name      Contents
 ========================= ========= ===============================================================
 
 Staging registers reset to 0. Coefficient registers of candidates ``k >= CAND_FILTERS`` read as 0
-and ignore writes. Bits 0, 1 and 15:8 of STATUS come from the core through a handshake that repeats
+and ignore writes, with done set. While busy is set they are refused like the others. Bits 0, 1 and 15:8 of STATUS come from the core through a handshake that repeats
 every few ring cycles, so they lag the core by a few ring cycles. A sticky bit that is set in the
 same cycle as a write clears it stays set.
 
@@ -356,9 +358,10 @@ configured bit shows that a new commit is needed.
 
 A ring reset alone clears the staging registers, the sticky status bits and the busy bit. The
 core keeps its settings and goes on processing. The node's forwarding register has no reset, so
-bytes pass a node in reset and the hop count still decrements. A node executes only frames whose
-header reaches it at least 4 ``ring_clk`` cycles after ``ring_rst_n`` rises, so the ring master keeps
-that quiet time for the node before its first frame. After its own reset, a side that requests (the ring for a commit,
+bytes pass a node in reset and the hop count still decrements. Counting the rising edges of ``ring_clk`` after ``ring_rst_n``
+rises, a header that reaches the node at edges 1 to 3 is not executed, one at edge 5 or later is,
+and one at edge 4 may be either. So the ring master keeps a quiet time of 5 ``ring_clk`` cycles for
+the node before its first frame. After its own reset, a side that requests (the ring for a commit,
 the core for a status transfer) waits for the other side's acknowledge to fall before it raises a
 new request. A side that receives takes a request that it finds high after its own reset, since the
 data behind it have been held since the request rose.

@@ -1,0 +1,67 @@
+# Staffa-CCALF
+
+Staffa-CCALF is the cross-component ALF statistics engine of a VVC encoder SoC. For every chroma
+sample it forms the seven luma differences of the CC-ALF diamond and the chroma residual, sums their
+36 correlation terms over each 32x32 chroma block, measures the squared error of each candidate
+filter against filter-off, and sends one record per block to the statistics DMA. The block
+`ccalf_stats` is closed flat on ASAP7 at 1.05 GHz with ten fakeram_256x64 SRAMs.
+
+![Placed design](runs/place.png)
+
+The picture is the placed design of run place-2: eight luma SRAMs in two rows in the west half,
+the two record SRAMs in the east corners, standard cells in between.
+
+## Status
+
+The design is **not signed off**. The RTL, the specification, the bench and the flow through
+detailed placement are in place, and the placed design meets the clock within 0.12 ps with ideal
+clocks. The clock tree, routing, GDS, hand-off views and the full sign-off run are not done yet, so
+every layout, hold, power and IR target below is open.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sustained throughput | 4,096 cycles per CTU | 4,096 | bench `+test=workload`, see below |
+| Bench runs on the RTL | all pass | 11 of 11 pass | bench, see below |
+| Cell count | about 49,000 | 49,669 synthesized, 49,120 placed | synth-cand, place-2, 5821819 |
+| Setup at SS, `func` | WNS >= 0 | -0.12 ps placed, ideal clocks (estimate) | place-2, 5821819 |
+| Hold at FF | >= 0 | not run | open |
+| Starting utilization | 46% | 46.1% of a 195.156 x 150.120 um core | place-2, 5821819 |
+| SLVT share | at most 32% of cells | 12.2% | place-2, 5821819 |
+| Scan | 16 balanced chains | 16 chains of 433 to 434 flops | place-2, 5821819 |
+| Padding | every padded cell legal with one site each side | 13,372 cells, 0 violations (placed) | place-2, 5821819 |
+| Reserved M7 tracks | no block wire on them | track grid has none; not checked on wires (no routing yet) | open |
+| Clock trunk on M5 and M6 | no trunk wire below M5 | not routed yet | open |
+| Static IR drop | 2% per rail | not run | open |
+| Sign-off | SIGNOFF PASS | not run beyond lock, design and bench | open |
+
+Figures that rest on the SRAMs' typical-only timing view are estimates.
+
+## Using the repository
+
+Tools it needs, all on the machine: the `signoff` command (the project's sign-off), Yosys with
+read_slang, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
+
+The test command, which CI runs:
+
+    make ci
+
+It runs `signoff run signoff/ccalf_stats.toml --only lock,design,bench,mutants`, the unit benches,
+the four-state check, the flow through placement with its placed-design and floorplan checks, and
+`signoff run --early` on the placed database.
+
+Other targets: `make` (synthesis through placement), `make picture`, `make early`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `ccalf_stats` |
+| `tb/`, `model/` | top-level testbench, reference model, simulation models of the kit's SRAM and clock gate |
+| `tests/` | unit benches, the four-state bench, faults that each own check must catch |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | one Tcl script per stage, settings by stage |
+| `scripts/` | the project's own checks and helpers of the flow |
+| `signoff/` | sign-off configuration with the specification's locked limits |
+| `doc/` | plan (specification), interface, design review |
+| `runs/` | run table, run records, layout picture |
