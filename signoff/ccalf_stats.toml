@@ -32,3 +32,24 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_ring"]
 reason = "lockup latch between the core-clock part of scan chain 8 and its ring-clock tail"
+
+# Clock-domain crossings between clk and ring_clk, and the two reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_settings.commit_acknowledge_reg", "u_core_settings.status_request_reg", "u_ring_node.commit_request_reg", "u_ring_node.status_acknowledge_reg"]
+reason = "four-phase commit and status handshakes, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.staging_width*", "u_ring_node.staging_height*", "u_ring_node.staging_coeff*"]
+reason = "staging registers are held from the commit request until its acknowledge falls, and the core copies them under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_settings.status_word*"]
+reason = "status word held while the status request is high; the ring captures it under the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "reset pins, asynchronous, each into its own domain's reset synchronizer"
