@@ -10,12 +10,18 @@ export TMPDIR := /tmp
 
 FLOW := $(BUILD_DIR)/flow
 KIT := $(BUILD_DIR)/kit
+VIEWS := $(FLOW)/views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CONFIG ?= signoff/ccalf_stats.toml
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/ccalf_stats
 STAGE := scripts/stage.sh
 OPENROAD := openroad -no_init -exit
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC := constraints/ccalf_stats_func.sdc constraints/ccalf_stats_shift.sdc
 
-.PHONY: all synth kit floorplan pdn place ci-flow check-placed check-floorplan picture early
+.PHONY: all synth kit floorplan pdn place cts route eco final views signoff ci-flow check-placed \
+  check-floorplan picture early
 
 all: place
 
@@ -40,6 +46,45 @@ place: pdn
 	@$(STAGE) $(FLOW)/place.odb $(FLOW)/pdn.odb.hash flow/settings.tcl flow/util.tcl flow/timing.tcl \
 	  flow/place.tcl flow/scan_stitch.tcl $(SDC) -- \
 	  $(OPENROAD) flow/place.tcl
+
+cts: place
+	@$(STAGE) $(FLOW)/cts.odb $(FLOW)/place.odb.hash flow/settings.tcl flow/util.tcl flow/timing.tcl \
+	  flow/cts.tcl $(SDC) -- \
+	  $(OPENROAD) flow/cts.tcl
+
+route: cts
+	@$(STAGE) $(FLOW)/route.odb $(FLOW)/cts.odb.hash flow/settings.tcl flow/util.tcl flow/timing.tcl \
+	  flow/route.tcl $(SDC) -- \
+	  $(OPENROAD) flow/route.tcl
+
+# The ECO stage always measures the routed layout on extracted parasitics, and repairs and
+# routes again only where something fails. Its report is the checkpoint, and eco.odb exists
+# only after a repair.
+eco: route
+	@$(STAGE) $(FLOW)/eco.rpt $(FLOW)/route.odb.hash flow/settings.tcl flow/util.tcl flow/timing.tcl \
+	  flow/extract.tcl flow/eco.tcl $(SDC) -- \
+	  sh -c "EXTRACT_DB=$(FLOW)/route.odb EXTRACT_SPEF=$(FLOW)/route.spef $(OPENROAD) flow/extract.tcl && \
+	    $(OPENROAD) flow/eco.tcl"
+
+final: eco
+	@$(STAGE) $(FLOW)/final.gds $(FLOW)/eco.rpt.hash flow/settings.tcl flow/final.tcl flow/stream_gds.py -- \
+	  sh -c "$(OPENROAD) flow/final.tcl && \
+	    klayout -zz -r flow/stream_gds.py -rd flow_dir=$(FLOW) -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP)"
+
+# Hand-off views, each corner and mode in a session of its own
+views: final
+	@$(STAGE) $(VIEWS)/$(TOP).lef $(FLOW)/final.gds.hash flow/settings.tcl flow/abstract.tcl -- \
+	  $(OPENROAD) flow/abstract.tcl
+	@for view in SS TT FF func shift; do \
+	  case $$view in func|shift) kind=sdc ;; *) kind=lib ;; esac; \
+	  VIEW=$$view $(STAGE) $(VIEWS)/$(TOP)_$$view.$$kind $(FLOW)/final.gds.hash flow/settings.tcl \
+	    flow/views.tcl $(SDC) -- $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
+# Sign-off of the final layout: the signoff command, then the project's own checks. Only a
+# failure that signoff/pending lists may stand.
+signoff: views
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT) sh flow/signoff.sh
 
 # CI: synthesis through placement, then the placed database's constraints, macros, supplies,
 # floorplan and scan chains

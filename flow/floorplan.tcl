@@ -107,9 +107,11 @@ dict for {side banks} $luma_banks {
 }
 
 # Queue SRAMs in the east corners, unmirrored, pins facing west
+# Both are in R0, so the south one sits on a multiple of the pin grid, not on the flipped rows' y.
+set queue_south_y [expr {ceil($core_y0 / $pin_grid - 1e-6) * $pin_grid}]
 dict for {side name} $queue_banks {
   if {![dict exists $srams $name]} { error "SRAM $name not found" }
-  set y [expr {$side eq "north" ? $north_y : $south_y}]
+  set y [expr {$side eq "north" ? $north_y : $queue_south_y}]
   set x [expr {$core_x1 - $sram_width}]
   place_macro -macro_name $name -location "$x $y" -orientation R0 -exact
   lappend placed $name

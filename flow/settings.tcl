@@ -111,3 +111,28 @@ set signal_layers    {M2 M7}
 set clock_layers     {M5 M6}
 set place_density    0.62
 set cell_padding     1
+
+# Clock tree
+# Each SRAM's own gate drives its 25 fF clock pin. Ungated registers go behind one buffer per
+# region of the core (columns by rows), beside the gates on the trunk. The clock-pin slew limit
+# is the specification's typical-corner figure, built to hold at the slow corner.
+set sram_gate            ICGx4_ASAP7_75t_L
+set free_branch_regions  {clk 4 2 ring_clk 1 1}
+set free_branch_buffer   BUFx16f_ASAP7_75t_L
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size     20
+set cts_cluster_diameter 40
+set clock_max_slew       60
+
+# Timing repair (ps)
+set setup_margin         10
+set hold_margin          5
+set hold_buffer_percent  20
+set eco_setup_margin     3
+set eco_hold_margin      3
+
+# Routing and fill
+set congestion_iterations 100
+set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set physical_cells       {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
