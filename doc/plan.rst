@@ -155,10 +155,10 @@ Correlation sums          1,024 x 1023^2 = 1,071,645,696 < 2^31                 
 Candidate sum ``s``       7 x 64 x 1023 = 458,304 < 2^19                              20 bits signed
 Offset (s + 64) >> 7      -3,580 to 3,581 before the clip                             clipped to 10 bits
 Candidate errors          e = src - f lies in -1023 to 1023, as r does                32 bits, no overflow
-Record                    1 header + 18 sum words + ceil(4/2) error words              21 words
+Record                    1 header + 18 sum words + ceil(2/2) error words              20 words
 Record slot               slot x 32 + word, six slots per component                   192 of 256 words
 Queue depth               six CTUs x 4,096 cycles = 24,576 cycles                     23.4 us of DMA stall
-DMA load                  2 records x 21 words per 4,096 cycles                       about 1% of the port
+DMA load                  2 records x 20 words per 4,096 cycles                       about 1% of the port
 Signal pins               4 clock and reset, 45 luma, 85 chroma, 67 stats,            250
                           16 ring, 33 scan
 ========================= =========================================================== ===================
@@ -167,9 +167,11 @@ The correlation sums stay below 2^30, so the 32-bit accumulators have a bit to s
 absorbs a DMA stall of up to 23.4 us. Beyond that the next block's last sample waits for a slot,
 chroma stalls and then luma, and no record is dropped.
 
-``CAND_FILTERS`` is planned at 4. The requirements accept 2 to 4, and the value will follow
-from the cell count of the first synthesis at 4 against the requirements' 49,000, each lane
-being worth about 1,500 cells. Throughput is the same at any value.
+``CAND_FILTERS`` was planned at 4, and the requirements accept 2 to 4 once trial synthesis gives
+the size. The first synthesis of the full design (run synth-cand in runs/) gave 57,018 cells with
+four candidates, 53,257 with three and 49,669 with two, so a lane costs about 3,700 cells with its
+buffers. Two candidates come nearest to the requirements' 49,000, and the design uses
+``CAND_FILTERS = 2``. Throughput is the same at any value.
 
 Timing plan
 -----------
@@ -299,8 +301,10 @@ Luma SRAM row                   4 x 16.72 + 2 x 20 um channels           107 um
 =============================== ======================================== ===============
 
 The unit estimates add up to about 41,500 cells and 8,500 flops, so sizing on 49,000 leaves room.
-The outline will be set from the first synthesis, as its cell area after scan replacement plus
-the ten SRAMs at 46% and 1.3:1, and it is frozen at RTL freeze.
+The floorplan stage sets the outline from the synthesized netlist, as its cell area after scan
+replacement plus the ten SRAMs at 46% and 1.3:1. With two candidates (run place-2) that is
+6,477 um2 of cells and 7,022 um2 of SRAM in a core of 195.156 x 150.120 um (29,297 um2), with
+2.16 um from core to die on each side. The outline is frozen at RTL freeze.
 
 ::
 
