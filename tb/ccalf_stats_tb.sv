@@ -2427,6 +2427,74 @@ module ccalf_stats_tb;
     join
   endtask
 
+  // Core reset at each cycle offset across the end of a block, while its end mark is in the datapath
+  localparam int SWEEP_SIZE = 16;
+  localparam int SWEEP_BLOCK_BEATS = SWEEP_SIZE * SWEEP_SIZE / 16;
+  localparam int SWEEP_EARLIEST = -6;
+  localparam int SWEEP_LATEST = 30;
+
+  task automatic block_end_reset_sweep(input int last_beat, input string where);
+    settings_set settings;
+    int keys [$];
+    int mark;
+    int base;
+    int reference_cycle;
+    int lag;
+    logic [1:0] picture;
+
+    // Beat timing without a reset, from the acceptance of the beat two before the last
+    settings = source.random_settings(SWEEP_SIZE, SWEEP_SIZE);
+    commit_settings(settings, 4000);
+    mark = model.seen_keys.size();
+    keys.delete();
+    base = chroma_accepted;
+    queue_picture(SWEEP_SIZE, SWEEP_SIZE, 2'd0, settings);
+    picture_keys(keys, 0, SWEEP_SIZE, SWEEP_SIZE);
+    while (chroma_accepted < base + last_beat - 1)
+      @(core_sampled);
+    reference_cycle = core_cycle;
+    while (chroma_accepted <= base + last_beat)
+      @(core_sampled);
+    lag = core_cycle - reference_cycle;
+    wait_quiet(5000);
+    check_keys($sformatf("%s without a reset", where), keys, mark);
+    if (lag + SWEEP_EARLIEST < 2) begin
+      fail($sformatf("bench timing: %s, the last beat came only %0d cycles after the reference beat", where, lag));
+      return;
+    end
+
+    for (int offset = SWEEP_EARLIEST; offset <= SWEEP_LATEST; offset++) begin
+      settings = source.random_settings(SWEEP_SIZE, SWEEP_SIZE);
+      commit_settings(settings, 4000);
+      base = chroma_accepted;
+      queue_picture(SWEEP_SIZE, SWEEP_SIZE, 2'(offset), settings);
+      while (chroma_accepted < base + last_beat - 1)
+        @(core_sampled);
+
+      // The pin is first seen low at the offset from the edge that takes the last beat
+      wait_core_cycles(lag + offset - 2);
+      if ((chroma_accepted > base + last_beat) != (offset >= 2))
+        fail($sformatf("bench timing: %s, reset at offset %0d missed the last beat", where, offset));
+      core_reset_pulse(4, 0.3);
+      flush_inputs();
+      resynchronize();
+
+      // Nothing of the cut picture may leave, and a fresh picture must be exact
+      wait_quiet(5000);
+      mark = model.seen_keys.size();
+      keys.delete();
+      picture = 2'(offset + 1);
+      commit_settings(settings, 4000);
+      queue_picture(SWEEP_SIZE, SWEEP_SIZE, picture, settings);
+      picture_keys(keys, picture, SWEEP_SIZE, SWEEP_SIZE);
+      wait_quiet(5000);
+      check_keys($sformatf("%s, reset at offset %0d", where, offset), keys, mark);
+      check_status($sformatf("%s, reset at offset %0d", where, offset));
+    end
+    $display("%s: core resets from %0d to %0d cycles around the last beat, %0d cycles after the reference beat",
+             where, SWEEP_EARLIEST, SWEEP_LATEST, lag);
+  endtask
+
   task automatic run_minreset();
     ring_request request;
     settings_set settings;
@@ -2551,6 +2619,11 @@ module ccalf_stats_tb;
       check_status("in the status sweep with ring resets");
     end
     tiny_picture_check("after the status sweep with ring resets", 2'd1);
+
+    // Core reset while the last sample of a Cb block and of a Cr block is in flight
+    set_handshakes(100, 100, 100);
+    block_end_reset_sweep(SWEEP_BLOCK_BEATS - 1, "Cb block end");
+    block_end_reset_sweep(2 * SWEEP_BLOCK_BEATS - 1, "Cr block end");
   endtask
 
   task automatic run_powerup();
