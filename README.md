@@ -20,8 +20,10 @@ every layout, hold, power and IR target below is open.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput | 4,096 cycles per CTU | 4,096 | bench `+test=workload`, see below |
-| Bench runs on the RTL | all pass | 11 of 11 pass | bench, see below |
+| Sustained throughput | 4,096 cycles per CTU | 4,096 | bench `+test=workload`, bebcda8 |
+| Bench runs on the RTL | all pass | 11 of 11 pass, 7 s | signoff bench, bebcda8 and later |
+| Mutants | 26 of 30 and 14 of 20 caught | 49 of 50 caught | signoff mutants, 40fe02e and later |
+| Coverage | 90% of lines and branches | passed (3 of 3 items) | signoff coverage, 40fe02e |
 | Cell count | about 49,000 | 49,669 synthesized, 49,120 placed | synth-cand, place-2, 5821819 |
 | Setup at SS, `func` | WNS >= 0 | -0.12 ps placed, ideal clocks (estimate) | place-2, 5821819 |
 | Hold at FF | >= 0 | not run | open |
@@ -35,6 +37,23 @@ every layout, hold, power and IR target below is open.
 | Sign-off | SIGNOFF PASS | not run beyond lock, design and bench | open |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
+
+## Known weaknesses and unchecked items
+
+- One mutant of signoff's draw survives: the reset value of the Cr slot-free flag in the
+  statistics queue stuck at 1. It changes no port, because the flag is reloaded on the first edge
+  after the reset ends, before any block can end. A throwaway trace of every output over all
+  eleven runs, and over a reset with the Cr queue full, showed no difference.
+- Two cases of the specification cannot be driven on purpose from the ports and are not tested: a
+  sticky STATUS bit set and cleared in the same ring cycle, and a STATUS read in the cycle the
+  status word is renewed.
+- A commit that the core had acknowledged just before a core reset is lost (the specification
+  says so, and the configured bit shows it). The bench's reset sweep sees it at 35 of 84 offsets.
+- After a framing error that discards the CTU to the left, column -1 of the next CTU is undefined,
+  and the bench compares only the headers of such records. No run produces the case.
+- The flow times `scan_en` as a free input with a five-period bound, while sign-off's `func` mode
+  holds it at 0, so the flow's own slack figures differ from sign-off's.
+- Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Using the repository
 
