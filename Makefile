@@ -109,7 +109,7 @@ early: place
 ci: ci-function ci-unit ci-flow early
 
 ci-function:
-	signoff run signoff/ccalf_stats.toml --only lock,design,bench,mutants -j 6 --out $(BUILD_DIR)/signoff/function
+	signoff run signoff/ccalf_stats.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/signoff/function
 
 ci-unit:
 	tests/unit/run_datapath.sh

@@ -421,3 +421,12 @@ low, and the stitched chains take them over.
 The ring domain's flops form the tail of one chain, behind a lockup latch that holds the last
 core bit for half a cycle across the two clock trees. No chain ends on a synchronizer's first
 stage, so a first stage never drives a port.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5821819, the first to place at the period with two candidate filters.
+The frozen outline is a die of 199.476 x 154.440 um (30,807 um2) with the core 2.16 um inside it
+on every side (195.156 x 150.120 um). From here on an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
+

@@ -13,6 +13,9 @@ the two record SRAMs in the east corners, standard cells in between.
 
 ## Status
 
+RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2), core
+195.156 x 150.120 um.
+
 The design is **not signed off**. The RTL, the specification, the bench and the flow through
 detailed placement are in place, and the placed design meets the clock within 0.12 ps with ideal
 clocks. The clock tree, routing, GDS, hand-off views and the full sign-off run are not done yet, so
@@ -65,7 +68,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/ccalf_stats.toml --only lock,design,bench,mutants`, the unit benches,
+It runs `signoff run signoff/ccalf_stats.toml --only lock,design,bench,coverage,mutants`, the unit benches,
 the four-state check, the flow through placement with its placed-design and floorplan checks, and
 `signoff run --early` on the placed database.
 
