@@ -5,12 +5,16 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
 in mode ``func`` with ideal clocks before the clock tree, from the flow's own report at the end of
 its stage. Area is the standard-cell area of the netlist or database, SRAMs excluded.
 
-=========== ========================== ============ ========= ========= ====== ======== ===== ===========
-Run         Design                     Stage        WNS (ps)  TNS (ps)  Hold   Overflow DRC   Cells, area
-=========== ========================== ============ ========= ========= ====== ======== ===== ===========
-synth-cand  4, 3 and 2 candidates      synthesis    n/a       n/a       n/a    n/a      n/a   57,018 / 53,257 / 49,669
-place-1     ``CAND_FILTERS`` = 4       placement    -0.34     -0.72     not run n/a     n/a   56,050 placed
-place-2     ``CAND_FILTERS`` = 2       placement    -0.12     -0.32     not run n/a     n/a   49,120 placed, 7,160 um2
-=========== ========================== ============ ========= ========= ====== ======== ===== ===========
+========== ===================== =========== ======== ======== ========= ======== === ========================
+Run        Design                Stage       WNS (ps) TNS (ps) Hold (ps) Overflow DRC Cells, area
+========== ===================== =========== ======== ======== ========= ======== === ========================
+synth-cand 4, 3 and 2 candidates synthesis   n/a      n/a      n/a       n/a      n/a 57,018 / 53,257 / 49,669
+place-1    ``CAND_FILTERS`` = 4  placement   -0.34    -0.72    not run   n/a      n/a 56,050 placed
+place-2    ``CAND_FILTERS`` = 2  placement   -0.12    -0.32    not run   n/a      n/a 49,120 placed, 7,160 um2
+route-1    as place-2            routed, ECO -44.1    -246     -6.7      not kept 0   53,779, 7,617 um2
+========== ===================== =========== ======== ======== ========= ======== === ========================
 
-Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_.
+Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_.
+
+Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
+at the fast corner), before its ECO stopped.
