@@ -2,7 +2,7 @@ route-1: first clock tree, routing and ECO attempt
 ==================================================
 
 The first pass of the back end on the placed design of place-2, in a build tree of its own with 8
-threads: clock trees for ``clk`` and ``ring_clk`` with the trunk held to M5 and M6, timing repair
+threads, using the first versions of the back-end scripts (revised afterwards): clock trees for ``clk`` and ``ring_clk`` with the trunk held to M5 and M6, timing repair
 after the tree with the SDC read again, global routing with repair, detailed routing, fillers, then
 extraction and the ECO stage.
 

@@ -18,8 +18,10 @@ RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2
 
 The design is **not signed off**. The RTL, the specification, the bench and the flow through
 detailed placement are in place, and the placed design meets the clock within 0.12 ps with ideal
-clocks. The clock tree, routing, GDS, hand-off views and the full sign-off run are not done yet, so
-every layout, hold, power and IR target below is open.
+clocks. A first pass of the clock tree and routing (run route-1) routed with no violation, but read
+-44.1 ps of setup and -6.7 ps of hold with extracted parasitics, and its ECO stage stopped before a
+final database, GDS or hand-off views existed. The full sign-off run has not been made, so every
+layout, hold, power and IR target below is open; signoff/pending lists them with their figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -29,15 +31,16 @@ every layout, hold, power and IR target below is open.
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | signoff coverage, 40fe02e |
 | Cell count | about 49,000 | 49,669 synthesized, 49,120 placed | synth-cand, place-2, 5821819 |
 | Setup at SS, `func` | WNS >= 0 | -0.12 ps placed, ideal clocks (estimate) | place-2, 5821819 |
-| Hold at FF | >= 0 | not run | open |
+| Setup at SS, routed | WNS >= 0 | -44.1 ps in the flow's view, extracted (estimate) | route-1 |
+| Hold at FF | >= 0 | -6.7 ps in the flow's view, extracted (estimate) | route-1 |
 | Starting utilization | 46% | 46.1% of a 195.156 x 150.120 um core | place-2, 5821819 |
 | SLVT share | at most 32% of cells | 12.2% | place-2, 5821819 |
 | Scan | 16 balanced chains | 16 chains of 433 to 434 flops | place-2, 5821819 |
 | Padding | every padded cell legal with one site each side | 13,372 cells, 0 violations (placed) | place-2, 5821819 |
-| Reserved M7 tracks | no block wire on them | track grid has none; not checked on wires (no routing yet) | open |
-| Clock trunk on M5 and M6 | no trunk wire below M5 | not routed yet | open |
+| Reserved M7 tracks | no block wire on them | track grid has none (place-2); wires not reported yet | open |
+| Clock trunk on M5 and M6 | no trunk wire below M5 | not reported on a final layout yet | open |
 | Static IR drop | 2% per rail | not run | open |
-| Sign-off | SIGNOFF PASS | not run beyond lock, design and bench | open |
+| Sign-off | SIGNOFF PASS | run only for lock, design, bench, coverage, mutants, crossings, structure and the early checks | open |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates.
 
