@@ -114,25 +114,34 @@ set cell_padding     1
 
 # Clock tree
 # Each SRAM's own gate drives its 25 fF clock pin. Ungated registers go behind one buffer per
-# region of the core (columns by rows), beside the gates on the trunk. The clock-pin slew limit
-# is the specification's typical-corner figure, built to hold at the slow corner.
+# region of the core (columns by rows), beside the gates on the trunk. The ring tree's root is
+# delayed by a chain of buffers, placed an inset below its pin. The clock-pin slew limit is the
+# specification's typical-corner figure, built to hold at the slow corner.
 set sram_gate            ICGx4_ASAP7_75t_L
 set free_branch_regions  {clk 4 2 ring_clk 1 1}
 set free_branch_buffer   BUFx16f_ASAP7_75t_L
+set ring_delay_inset     4.0
+set ring_delay_buffer    BUFx4_ASAP7_75t_L
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size     20
 set cts_cluster_diameter 40
 set clock_max_slew       60
 
-# Timing repair (ps)
+# Timing repair (ps, and percent for slew and capacitance)
+# Long nets slow down more once extracted than the resizer estimates, so slew and capacitance
+# are repaired with a margin of a fifth.
 set setup_margin         10
 set hold_margin          5
 set hold_buffer_percent  20
 set eco_setup_margin     3
 set eco_hold_margin      3
+set slew_margin          20
+set cap_margin           20
 
 # Routing and fill
 set congestion_iterations 100
-set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set physical_cells       {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every Vt has its own fillers, since a filler must continue its neighbours' implant.
+set filler_cells {}
+foreach vt $vt_tags { lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+set physical_cells [concat $tap_master $filler_cells]

@@ -16,3 +16,11 @@ proc check_vt_share {limit} {
     [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] [expr {100.0 * $share}]]
   if {$share > $limit} { error [format "SLVT share %.1f%% is over %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]] }
 }
+
+# Slow and fast corners, slow first since the tree is characterised at the first corner
+proc read_slow_and_fast {} {
+  define_corners slow fast
+  source $::platform_dir/liberty_suppressions.tcl
+  foreach lib $::slow_libs { read_liberty -corner slow $lib }
+  foreach lib $::fast_libs { read_liberty -corner fast $lib }
+}

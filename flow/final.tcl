@@ -1,0 +1,15 @@
+# Final database, DEF and netlist, from the ECO's database where there is one
+# Usage: openroad -exit flow/final.tcl
+
+source flow/settings.tcl
+set_thread_count $threads
+
+set source $flow_dir/route.odb
+if {[file exists $flow_dir/eco.odb]} { set source $flow_dir/eco.odb }
+puts "final: from $source"
+read_db $source
+if {![design_is_routed]} { error "final: $source has unrouted nets" }
+
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -remove_cells $physical_cells $flow_dir/final.v

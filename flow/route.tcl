@@ -1,0 +1,50 @@
+# Global routing with repair, detailed routing, filler cells
+# Usage: openroad -exit flow/route.tcl
+
+source flow/settings.tcl
+source flow/util.tcl
+set_thread_count $threads
+
+read_slow_and_fast
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+source $kit_dir/padding.tcl
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+
+# Global route
+# Clock nets that drive no register, the trunk and the upper levels of each branch, get
+# the clock layers. The stage stops here on any overflow, before detailed routing is spent on it.
+pin_access
+global_route -congestion_iterations $congestion_iterations -verbose \
+  -congestion_report_file $flow_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global-route parasitics
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# Detailed route
+detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1
+if {![design_is_routed]} { error "route: unrouted nets remain" }
+
+# Filler cells and supplies
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+report_design_area
+check_vt_share $slvt_max_share
+write_db $flow_dir/route.odb
+write_def $flow_dir/route.def
