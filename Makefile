@@ -23,7 +23,7 @@ SDC := constraints/ccalf_stats_func.sdc constraints/ccalf_stats_shift.sdc
 .PHONY: all synth kit floorplan pdn place cts route eco final views signoff ci-flow check-placed \
   check-floorplan picture early
 
-all: place
+all: views
 
 synth:
 	@$(STAGE) $(FLOW)/synth.v $(DESIGN_JSON) $(RTL_FILES) flow/settings.tcl flow/synth.tcl -- \

@@ -75,7 +75,9 @@ It runs `signoff run signoff/ccalf_stats.toml --only lock,design,bench,coverage,
 the four-state check, the flow through placement with its placed-design and floorplan checks, and
 `signoff run --early` on the placed database.
 
-Other targets: `make` (synthesis through placement), `make picture`, `make early`.
+Other targets: `make` (the whole flow to GDS and the hand-off views), `make place` (synthesis through
+placement), `make signoff` (the whole flow, then the sign-off command and the project's own checks),
+`make picture`, `make early`.
 
 ## Layout of the repository
 
