@@ -103,7 +103,8 @@ First review
      - The product register is in carry-save form and the carry-propagate add moved to the
        accumulate stage. The candidate adds are split over two stages, and every budget uses
        80 ps a level.
-     - Placed timing at SS of the first netlist, with the M1, A1 and C1 paths in its run record.
+     - Placed timing at SS (run place-2), whose worst paths end in the M1 product registers at
+       -0.12 ps.
    * - 11
      - moderate
      - With MY and R0 in both SRAM rows, the read pins of the south row faced the die edge, about
