@@ -42,7 +42,7 @@ Port               Dir   Width Clock      Use
 ``ring_out``       out   8     ring_clk   register ring, to the next node or the master
 ``scan_en``        in    1                scan shift enable, held low in functional operation
 ``scan_in``        in    16               scan chain inputs
-``scan_out``       out   16               scan chain outputs, low in functional operation
+``scan_out``       out   16               scan chain outputs, undefined outside scan shift
 ================== ===== ===== ========== =====================================================
 
 A transfer takes place in a cycle where both valid and ready are high. Sample ``i`` (0 to 3) of a
@@ -345,7 +345,8 @@ Each reset is asserted at its pin at any time and released on its clock. The cor
 ``rst_n`` must stay low for at least 4 cycles of ``clk``, and the ring reset ``ring_rst_n`` for at
 least 4 cycles of ``ring_clk``, with the clocks running. Each domain leaves reset 2 or 3 cycles of
 its own clock after its pin rises. No port accepts a transfer while its domain is in reset, and the
-readies are low from 2 or 3 cycles after the pin falls.
+readies are low from 2 or 3 cycles after the pin falls. At power-up the outputs are undefined until
+the first reset has been low for 3 cycles, so the neighbours must not count a handshake before then.
 
 A core reset alone clears the stored luma, the records in the queue and in flight, the settings
 sets, the pending settings, the settings count and the CTU count, and the configured bit reads 0

@@ -1124,16 +1124,18 @@ module ccalf_stats_tb;
     end
     core_in_reset = (!rst_n && core_low_edges >= 4) || (rst_n && core_high_edges <= 2);
 
-    luma_transfer = luma_valid && luma_ready;
-    chroma_transfer = chroma_valid && chroma_ready;
-    stats_transfer = stats_valid && stats_ready;
+    // From power-up until the first reset has been low for 4 cycles the outputs are undefined, so
+    // no handshake counts
+    luma_transfer = core_checks_on && luma_valid && luma_ready;
+    chroma_transfer = core_checks_on && chroma_valid && chroma_ready;
+    stats_transfer = core_checks_on && stats_valid && stats_ready;
 
     // Port rules
     if (core_checks_on) begin
-      if ($isunknown({luma_ready, chroma_ready, stats_valid, stats_last, stats_data, scan_out}))
+      // scan_out carries each chain's last flop once the chains are stitched, so only the RTL's
+      // tie-off could be checked here
+      if ($isunknown({luma_ready, chroma_ready, stats_valid, stats_last, stats_data}))
         fail("a core output is unknown");
-      if (scan_out != '0)
-        fail($sformatf("scan_out is %h in functional operation", scan_out));
       if (core_in_reset && (luma_ready || chroma_ready || stats_valid))
         fail($sformatf("a port is open while the core is in reset (ready %b %b, stats_valid %b)", luma_ready,
                        chroma_ready, stats_valid));
