@@ -14,14 +14,18 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 
-# SRAM clock gates
-# The SRAM's clock pin is 25 fF, which an ICGx1 drives with a slew of over 200 ps, so the gate
-# in front of each SRAM is upsized.
+# SRAM clock buffers
+# The SRAM's clock pin is 25 fF, which its ICGx1 drives with a slew of over 200 ps, and an ICGx4
+# still gave 84 ps at the slow corner. A clock buffer between each gate and its SRAM drives the
+# pin instead, placed beside the gate.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { [$iterm getInst] swapMaster [[ord::get_db] findMaster $sram_gate] }
+  set ram_clock [[$inst findITerm clk] getNet]
+  foreach iterm [$ram_clock getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] x y }
   }
+  insert_buffer -buffer_cell $sram_clock_buffer -net [$ram_clock getName] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name [$inst getName]_clock_buffer
 }
 
 # Free branches
@@ -48,6 +52,16 @@ foreach {clock_port columns rows} $free_branch_regions {
     puts "clock $clock_port: [llength $pins] ungated registers behind $name"
   }
 }
+
+# Core clock port buffer
+# The driving cell that the SDC puts on each input slews at 94 ps into the wire to a tree root
+# placed inside the core, so clk first drives one buffer at its pin. The ring clock gets its
+# delay chain there instead.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set y [expr {[$pin_box yMax] / $dbu + $clock_inset}]
+insert_buffer -buffer_cell $clock_port_buffer -net clk -location [list $x $y] -buffer_name clk_port_buffer
+
 detailed_placement
 
 # Clock trees
@@ -68,7 +82,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 set ring_pin [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set ring_x [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2.0 / $dbu}]
-set ring_y [expr {[$ring_pin yMin] / $dbu - $ring_delay_inset}]
+set ring_y [expr {[$ring_pin yMin] / $dbu - $clock_inset}]
 set delay_buffers 0
 while {[set gap [expr {[mean_clock_arrival clk fast] - [mean_clock_arrival ring_clk fast]}]] > 0} {
   if {$delay_buffers > 0 && $gap < $last_step / 2} break

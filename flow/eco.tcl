@@ -40,8 +40,10 @@ if {![violations routed]} {
 }
 
 # Repair
-# Cells are not locked for legalisation. With every unchanged cell locked, the router found no
-# access point for the scan input of two flops beside new cells (DRT-1231).
+# Only the clock tree's buffers and gates are locked for legalisation. Moved, they rewired the
+# tree's root nets, whose double spacing against the rails the router then could not meet (200
+# violations). With every unchanged cell locked, it found no access point for the scan input of
+# flops beside new cells (DRT-1231).
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -51,32 +53,28 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Wires of every net whose pins were added, resized or moved
-# The router recomputes every pin's access, and a pin beside a new or resized cell may lose the
-# access point that its old wire ends on (DRT-1231), so the nets of cells that share a row with
-# a changed cell and lie within a micron of it are rewired too.
 set changed {}
 foreach inst [$block getInsts] {
   if {[dict exists $before $inst] &&
       [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   lappend changed $inst
 }
-set rows {}
-foreach inst [$block getInsts] { dict lappend rows [[$inst getBBox] yMin] $inst }
-set reach [expr {round($dbu)}]
-set rewired {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach neighbour [dict get $rows [$box yMin]] {
-    set other [$neighbour getBBox]
-    if {[$other xMax] + $reach < [$box xMin] || [$other xMin] - $reach > [$box xMax]} continue
-    dict set rewired $neighbour 1
-  }
-}
 set touched {}
-foreach inst [dict keys $rewired] {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
@@ -88,17 +86,25 @@ foreach net [dict keys $touched] {
 puts $report "eco: [llength $changed] cells added or changed, [dict size $touched] nets rewired"
 global_route -end_incremental -congestion_report_file $flow_dir/congestion_eco.rpt
 
-# Incremental route, fill, supplies
-# Should a pin still lose its access, every wire is removed and the nets are routed again on
-# their guides.
-if {[catch {detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1} message]} {
-  puts $report "eco: detailed route stopped ($message), routing every net again on its guides"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Incremental route
+# The router can stop on a pin without an access point whose net kept its old wire (DRT-1231).
+# Those nets lose their wires as well, and the route runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || ![llength $pins]} { error "eco: detailed route stopped: $message" }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts $report "eco: no access point at $pin, [$net getName] rewired"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
 }
-if {![design_is_routed]} { error "eco: unrouted nets remain" }
+if {![design_is_routed] || [detailed_route_num_drvs] > 0} { error "eco: [detailed_route_num_drvs] routing violations or unrouted nets" }
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

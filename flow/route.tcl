@@ -23,21 +23,25 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on global-route parasitics
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# Legalising and rerouting the repaired nets costs about 30 ps of setup, so the repair runs
+# twice, the second time on the routes that the first one left.
+foreach round {1 2} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+}
 report_tns -max
 report_tns -min
 
 # Detailed route
 detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1
-if {![design_is_routed]} { error "route: unrouted nets remain" }
+if {![design_is_routed] || [detailed_route_num_drvs] > 0} { error "route: [detailed_route_num_drvs] routing violations or unrouted nets" }
 
 # Filler cells and supplies
 filler_placement $filler_cells

@@ -113,14 +113,16 @@ set place_density    0.62
 set cell_padding     1
 
 # Clock tree
-# Each SRAM's own gate drives its 25 fF clock pin. Ungated registers go behind one buffer per
-# region of the core (columns by rows), beside the gates on the trunk. The ring tree's root is
-# delayed by a chain of buffers, placed an inset below its pin. The clock-pin slew limit is the
-# specification's typical-corner figure, built to hold at the slow corner.
-set sram_gate            ICGx4_ASAP7_75t_L
+# A buffer drives each SRAM's 25 fF clock pin behind its own gate, and one at the pin starts
+# the core tree. Ungated registers go behind one buffer per region of the core (columns by
+# rows), beside the gates on the trunk. The ring tree's root is delayed by a chain of buffers.
+# The port buffers and the chain are placed an inset inside the pin. The clock-pin slew limit is
+# the specification's typical-corner figure, built to hold at the slow corner.
+set sram_clock_buffer    BUFx8_ASAP7_75t_L
+set clock_port_buffer    BUFx6f_ASAP7_75t_L
 set free_branch_regions  {clk 4 2 ring_clk 1 1}
 set free_branch_buffer   BUFx16f_ASAP7_75t_L
-set ring_delay_inset     4.0
+set clock_inset          4.0
 set ring_delay_buffer    BUFx4_ASAP7_75t_L
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -130,14 +132,14 @@ set clock_max_slew       60
 
 # Timing repair (ps, and percent for slew and capacitance)
 # Long nets slow down more once extracted than the resizer estimates, so slew and capacitance
-# are repaired with a margin of a fifth.
+# are repaired with a margin of 30%.
 set setup_margin         10
-set hold_margin          5
+set hold_margin          8
 set hold_buffer_percent  20
 set eco_setup_margin     3
 set eco_hold_margin      3
-set slew_margin          20
-set cap_margin           20
+set slew_margin          30
+set cap_margin           30
 
 # Routing and fill
 set congestion_iterations 100
