@@ -1,19 +1,33 @@
 #!/bin/sh
 # Sign-off run of the final layout and the project's own checks on it
-# Usage: sh flow/signoff.sh   (SIGNOFF_CONFIG, SIGNOFF_OUT and BUILD_DIR as the Makefile sets them)
+# Usage: sh flow/signoff.sh [KEY...]   (SIGNOFF_CONFIG, SIGNOFF_OUT and BUILD_DIR as the Makefile sets them;
+#        with keys, only those own checks run, and any failure fails)
 set -u
 
 config=${SIGNOFF_CONFIG:-signoff/ccalf_stats.toml}
 out=${SIGNOFF_OUT:-build/signoff/ccalf_stats}
-flow=${BUILD_DIR:-build}/flow
-database=$flow/final.odb
 pending=signoff/pending
+own_keys="check_rules scan_flush four_state slvt utilization clock_slew"
 failed=""
 
-# Each check runs under its key in signoff/pending, a key without a colon
+if [ $# -gt 0 ]; then
+  keys=$*
+  for key in $keys; do
+    case " $own_keys " in
+      *" $key "*) ;;
+      *) echo "signoff.sh: $key is not an own check ($own_keys)"; exit 1 ;;
+    esac
+  done
+else
+  keys="signoff $own_keys"
+fi
+
+# Each check runs under its key in signoff/pending, a key without a colon. The checks read the
+# final layout under BUILD_DIR by default.
 check() {
   key=$1
   shift
+  case " $keys " in *" $key "*) ;; *) return 0 ;; esac
   echo "== $key"
   if "$@"; then
     echo "$key: passed"
@@ -23,20 +37,37 @@ check() {
   fi
 }
 
+# Clock-tree slew, one session for each corner and mode
+clock_slew() {
+  status=0
+  for corner in SS TT FF; do
+    for mode in func shift; do
+      env CORNER=$corner MODE=$mode timeout 900 openroad -no_init -exit scripts/check_clock_slew.tcl || status=1
+    done
+  done
+  return $status
+}
+
 # The signoff command
 # It exits 0 on PASS and on OPEN, where every failure is on the pending list.
 check signoff signoff run "$config" --out "$out"
 
 # Own checks
-check rules env CHECK_DB="$database" timeout 1800 openroad -no_init -exit scripts/check_rules.tcl
-check scan_flush env CHECK_DB="$database" scripts/scan_flush.sh
-check four_state scripts/four_state.sh
-check slvt env CHECK_DB="$database" timeout 600 openroad -no_init -exit scripts/check_slvt.tcl
-check utilization env CHECK_DB="$database" timeout 600 openroad -no_init -exit scripts/check_utilization.tcl
+check check_rules timeout 1800 openroad -no_init -exit scripts/check_rules.tcl
+check scan_flush timeout 3600 scripts/scan_flush.sh
+check four_state timeout 1200 scripts/four_state.sh
+check slvt timeout 600 openroad -no_init -exit scripts/check_slvt.tcl
+check utilization timeout 600 openroad -no_init -exit scripts/check_utilization.tcl
+check clock_slew clock_slew
 
 # Verdict
 # A failing own check may stand only under its own row in signoff/pending. The signoff command
-# has judged its pending rows itself.
+# has judged its pending rows itself. Checks named on the command line are judged alone.
+if [ $# -gt 0 ]; then
+  [ -z "$failed" ] || { echo "own checks: FAIL ($failed )"; exit 1; }
+  echo "own checks: passed ($keys)"
+  exit 0
+fi
 unlisted=""
 for key in $failed; do
   if [ "$key" != signoff ] && [ -f "$pending" ] && grep -q "^$key[[:space:]]" "$pending"; then

@@ -1,9 +1,9 @@
 # Reports of the three manufacturability rules: reserved M7 tracks, clock trunk layers, cell padding
-# Usage: openroad -exit scripts/check_rules.tcl   (CHECK_DB=file.odb, default the routed database;
+# Usage: openroad -exit scripts/check_rules.tcl   (CHECK_DB=file.odb, default the final database;
 #        CHECK_RULES=padding reports the padding alone, for a placed database)
 
 source flow/settings.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/route.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/final.odb"}]
 set rules [expr {[info exists ::env(CHECK_RULES)] ? $::env(CHECK_RULES) : "tracks trunk padding"}]
 set report_limit 10
 

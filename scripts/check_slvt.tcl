@@ -1,5 +1,5 @@
 # SLVT share of the standard cells against the specification's limit of 32%
-# Usage: openroad -exit scripts/check_slvt.tcl   (CHECK_DB=file.odb or CHECK_NETLIST=file.v; default the placed database)
+# Usage: openroad -exit scripts/check_slvt.tcl   (CHECK_DB=file.odb or CHECK_NETLIST=file.v; default the final database)
 
 source flow/settings.tcl
 set limit 0.32
@@ -19,7 +19,7 @@ if {[info exists ::env(CHECK_NETLIST)]} {
   read_verilog $source
   link_design $top
 } else {
-  set source [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/place.odb"}]
+  set source [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/final.odb"}]
   if {![file exists $source]} { fail "$source not found" }
   read_db $source
 }

@@ -1,11 +1,12 @@
 #!/bin/sh
 # Four-state RTL simulation in Icarus: no control output may be unknown once both resets have acted
-# Usage: scripts/four_state.sh   (DESIGN_JSON=path names another design.json; its files count from its folder)
+# Usage: scripts/four_state.sh   (DESIGN_JSON=path names another design.json, whose files count from its
+#        folder; CHECK_WORK=folder for the work files)
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 design_json=${DESIGN_JSON:-$root/design.json}
-build=$root/build/checks/four_state
+build=${CHECK_WORK:-$root/build/checks/four_state}
 
 fail() {
   echo "four-state: FAIL $*"

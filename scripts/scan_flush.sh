@@ -1,12 +1,12 @@
 #!/bin/sh
 # Scan flush of the stitched netlist: every chain shifts a pattern from scan_in to scan_out at 200 MHz
-# Usage: scripts/scan_flush.sh   (CHECK_DB=file.odb; default the placed database)
+# Usage: scripts/scan_flush.sh   (CHECK_DB=file.odb, default the final database; CHECK_WORK=folder for the work files)
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-database=${CHECK_DB:-${BUILD_DIR:-build}/flow/place.odb}
-build=$root/build/checks/scan_flush
+database=${CHECK_DB:-${BUILD_DIR:-build}/flow/final.odb}
+build=${CHECK_WORK:-$root/build/checks/scan_flush}
 
 fail() {
   echo "scan flush: FAIL $*"
@@ -35,6 +35,7 @@ done
 [ -f "$database" ] || fail "$database not found"
 rm -rf "$build"
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 
 # Netlist and chain trace
 # Each chain is traced from its scan_in port through buffers, inverters and the lockup latch
@@ -121,12 +122,18 @@ SCAN_DB=$database SCAN_BUILD=$build run 900 "$build/trace.log" openroad -no_init
 grep "^chains" "$build/trace.log"
 [ "$(wc -l < "$build/chains.txt")" -gt 0 ] || fail "no chains traced"
 
-# Cell models from the kit's Liberty, the clock gate from the project's own model
+# Cell models from the kit's Liberty, the clock gates from the project's own model
 script=""
 while read -r lib; do
   script="$script read_liberty -ignore_miss_func $lib;"
 done < "$build/libs.txt"
 run 600 "$build/models.log" yosys -q -p "$script write_verilog -noattr $build/models.v"
+
+# The tree and the repair may resize a clock gate, and every strength shares the pins and the
+# function of ICGx1, so each one found in the netlist gets a copy of the project's model.
+for gate in $(grep -o '^ *ICG[A-Za-z0-9]*_ASAP7_75t_[LRS]* ' "$build/netlist.v" | sort -u); do
+  sed "s/ICGx1_ASAP7_75t_L/$gate/" "$root/tb/icg_model.sv"
+done > "$build/icg_models.sv"
 
 # Bench
 cat > "$build/scan_flush_tb.sv" <<'EOF'
@@ -211,7 +218,7 @@ awk '{ printf "%x\n%x\n", $1, $2 }' "$build/chains.txt" > "$build/chains.hex"
 # Simulation
 run 900 "$build/build.log" iverilog -g2012 -s scan_flush_tb -o "$build/scan_flush.vvp" \
   "$build/scan_flush_tb.sv" "$build/netlist.v" "$build/models.v" \
-  "$root/tb/icg_model.sv" "$root/tb/fakeram_256x64.sv"
+  "$build/icg_models.sv" "$root/tb/fakeram_256x64.sv"
 cd "$build"
 run 1800 "$build/run.log" vvp -n "$build/scan_flush.vvp"
 grep "^chain\|^SCAN_FLUSH" "$build/run.log"

@@ -1,9 +1,8 @@
-# Deliberate test faults: one break of each manufacturability rule in a copy of the database, for the rule reports to catch
-# Usage: openroad -exit tests/faults/rule_breaks.tcl   (CHECK_DB names the database to copy; the copy is build/checks/faults/rule_breaks.odb)
+# Deliberate test faults: one break of each manufacturability rule, written back into the database, for the rule reports to catch
+# Usage: openroad -exit tests/faults/rule_breaks.tcl   (CHECK_DB=file.odb names the database to damage; default the final database)
 
 source flow/settings.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/route.odb"}]
-set copy build/checks/faults/rule_breaks.odb
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -62,5 +61,4 @@ lassign [$inst getLocation] x y
 $inst setLocation [expr {$x + $shift}] $y
 puts "rule_breaks: [$inst getName] moved [expr {double($shift) / $dbu}] um against its neighbour"
 
-file mkdir [file dirname $copy]
-write_db $copy
+write_db $database

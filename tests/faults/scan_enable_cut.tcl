@@ -1,9 +1,8 @@
-# Deliberate test fault: one scan flop's SE moved from scan_en to a tie-low net in a copy of the database, for the scan flush to catch
-# Usage: openroad -exit tests/faults/scan_enable_cut.tcl   (CHECK_DB names the database to copy; the copy is build/checks/faults/scan_enable_cut.odb)
+# Deliberate test fault: one scan flop's SE moved from scan_en to a tie-low net, written back into the database, for the scan flush to catch
+# Usage: openroad -exit tests/faults/scan_enable_cut.tcl   (CHECK_DB=file.odb names the database to damage; default the final database)
 
 source flow/settings.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/place.odb"}]
-set copy build/checks/faults/scan_enable_cut.odb
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 
@@ -23,5 +22,4 @@ $enable disconnect
 $enable connect $low
 puts "scan_enable_cut: [$flop getName] SE on [$low getName]"
 
-file mkdir [file dirname $copy]
-write_db $copy
+write_db $database

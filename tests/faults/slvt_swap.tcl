@@ -1,9 +1,8 @@
-# Deliberate test fault: two cells in five swapped to their SLVT twins in a copy of the database, for the SLVT check to catch
-# Usage: openroad -exit tests/faults/slvt_swap.tcl   (CHECK_DB names the database to copy; the copy is build/checks/faults/slvt_swap.odb)
+# Deliberate test fault: two cells in five swapped to their SLVT twins, written back into the database, for the SLVT check to catch
+# Usage: openroad -exit tests/faults/slvt_swap.tcl   (CHECK_DB=file.odb names the database to damage; default the final database)
 
 source flow/settings.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/place.odb"}]
-set copy build/checks/faults/slvt_swap.odb
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/final.odb"}]
 read_db $database
 set db [ord::get_db]
 
@@ -18,5 +17,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr swapped
 }
 puts "slvt_swap: $swapped cells swapped to SLVT"
-file mkdir [file dirname $copy]
-write_db $copy
+write_db $database
