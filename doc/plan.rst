@@ -221,7 +221,7 @@ reset must stay low for at least 4 cycles of its own clock with the clocks runni
 synchronizer turns into at least three cycles of internal reset. One cycle is enough for every
 flop with a reset, including the handshake synchronizers. A domain leaves reset 2 or 3 cycles
 after its pin rises, and its readies fall 2 or 3 cycles after the pin falls. The ring master
-sends a node no frame within 4 ``ring_clk`` cycles after ``ring_rst_n`` rises.
+sends a node no frame within 5 ``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 A reset of one domain alone leaves the other consistent. The core reset clears the stored luma,
 the queue, the settings and the counts. The ring reset clears the staging registers, the sticky
@@ -400,8 +400,8 @@ M6    horizontal straps                                           0.288 um every
 M7    VDD and VSS straps, the block's power pins                  0.032 um every 5.376 um
 ===== =========================================================== ===========================
 
-The M7 straps have minimum width and take the two free tracks of one group of three, VDD on the
-first and VSS on the second, every 28 groups. The reserved tracks on either side stay clear. The
+The M7 straps have minimum width and take the two free tracks of one group of three, VSS on the
+first and VDD on the second, every 28 groups. The reserved tracks on either side stay clear. The
 top's M8 straps cross the M7 straps, and the IR analysis feeds each rail at those crossings, at
 the pitch given in the integration notes.
 

@@ -1,5 +1,5 @@
 # Sign-off configuration of ccalf_stats, flat on ASAP7
-include = "signoff/ccalf_stats.limits.toml"
+include = ["signoff/ccalf_stats.limits.toml", "signoff/ccalf_stats.power.toml"]
 design = "design.json"
 
 [files]
@@ -53,3 +53,51 @@ reason = "status word held while the status request is high; the ring captures i
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "reset pins, asynchronous, each into its own domain's reset synchronizer"
+
+# Faults of the own checks, each damaging the final layout's file that its check reads
+[[fault]]
+name = "rule_breaks"
+build = "timeout 900 openroad -no_init -exit tests/faults/rule_breaks.tcl"
+command = "sh flow/signoff.sh check_rules"
+says = "violations in build/flow/final.odb"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "timeout 900 openroad -no_init -exit tests/faults/scan_enable_cut.tcl"
+command = "sh flow/signoff.sh scan_flush"
+says = "a chain did not flush"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+patch = "tests/faults/reset_never.patch"
+command = "sh flow/signoff.sh four_state"
+says = "control outputs unknown after reset"
+
+[[fault]]
+name = "slvt_swap"
+build = "timeout 900 openroad -no_init -exit tests/faults/slvt_swap.tcl"
+command = "sh flow/signoff.sh slvt"
+says = "is over 32%"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "netlist_growth"
+build = "timeout 900 openroad -no_init -exit tests/faults/netlist_growth.tcl"
+command = "sh flow/signoff.sh utilization"
+says = "of the frozen core"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "clock_buffer_shrink"
+build = "timeout 900 openroad -no_init -exit tests/faults/clock_buffer_shrink.tcl"
+command = "sh flow/signoff.sh clock_slew"
+says = "clock-tree pins over"
+needs = ["build/flow/final.odb", "build/flow/views/ccalf_stats_*.spef"]
+
+[[fault]]
+name = "power_pins_missing"
+build = "timeout 900 openroad -no_init -exit tests/faults/power_pins_missing.tcl"
+command = "timeout 900 openroad -no_init -exit scripts/power_sources.tcl"
+says = "has no M7 pin of VSS"
+needs = ["build/flow/final.odb"]
