@@ -1,7 +1,8 @@
 #!/bin/sh
 # Sign-off run of the final layout and the project's own checks on it
-# Usage: sh flow/signoff.sh [KEY...]   (SIGNOFF_CONFIG, SIGNOFF_OUT and BUILD_DIR as the Makefile sets them;
-#        with keys, only those own checks run, and any failure fails)
+# Usage: sh flow/signoff.sh [KEY...]   (SIGNOFF_CONFIG, SIGNOFF_OUT and BUILD_DIR as the Makefile sets them,
+#        SIGNOFF_JOBS the cores, SIGNOFF_FLAGS more flags such as --record; with keys, only those
+#        own checks run, and any failure fails)
 set -u
 
 config=${SIGNOFF_CONFIG:-signoff/ccalf_stats.toml}
@@ -50,7 +51,7 @@ clock_slew() {
 
 # The signoff command
 # It exits 0 on PASS and on OPEN, where every failure is on the pending list.
-check signoff signoff run "$config" --out "$out"
+check signoff signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-12}" ${SIGNOFF_FLAGS:-}
 
 # Own checks
 check check_rules timeout 1800 openroad -no_init -exit scripts/check_rules.tcl

@@ -55,10 +55,12 @@ from = ["rst_n", "ring_rst_n"]
 reason = "reset pins, asynchronous, each into its own domain's reset synchronizer"
 
 # Faults of the own checks, each damaging the final layout's file that its check reads
+# The trunk rule fails on the final layout itself (signoff/pending), so this fault is judged on
+# the other two rules.
 [[fault]]
 name = "rule_breaks"
 build = "timeout 900 openroad -no_init -exit tests/faults/rule_breaks.tcl"
-command = "sh flow/signoff.sh check_rules"
+command = "env CHECK_RULES='tracks padding' sh flow/signoff.sh check_rules"
 says = "violations in build/flow/final.odb"
 needs = ["build/flow/final.odb"]
 
