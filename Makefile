@@ -21,7 +21,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SDC := constraints/ccalf_stats_func.sdc constraints/ccalf_stats_shift.sdc
 
 .PHONY: all synth kit floorplan pdn place cts route eco final views signoff ci-flow check-placed \
-  check-floorplan picture early
+  check-floorplan picture picture-final early
 
 all: views
 
@@ -99,6 +99,9 @@ check-floorplan: place
 
 picture: place
 	klayout -zz -r scripts/place_picture.py -rd flow_dir=$(FLOW)
+
+picture-final: final
+	klayout -zz -r scripts/layout_picture.py -rd flow_dir=$(FLOW) -rd out=runs/final.png
 
 early: place
 	signoff run signoff/ccalf_stats.toml --early $(FLOW)/place.odb --out $(BUILD_DIR)/signoff_early

@@ -50,12 +50,75 @@ foreach inst [$block getInsts] {
   dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+
+# Useful skew
+# The correlation array's two phase selects sit on a free branch whose leaves arrive about 100 ps
+# after the accumulator gates' trees at the slow corner, and their fan-out to every lane takes five
+# buffer levels. Their clock pins move two levels up that branch, ahead of the branch's own tree.
+set early_registers {u_corr_array.select_zero_reg u_corr_array.select_one_reg}
+set rewired_nets {}
+foreach name $early_registers {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set net [$clock_pin getNet]
+  dict set rewired_nets $net 1
+  for {set level 0} {$level < 2} {incr level} {
+    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  dict set rewired_nets $net 1
+  puts $report "eco: $name clocked from [$net getName]"
+}
+
+# Distant clock sinks
+# The scan lockup latch is clocked from the tree of the flop ahead of it in its chain, but sits
+# where the chain turns to the ring domain, about 80 um from that tree's nearest buffer, and its
+# clock pin slewed at 67 ps at the typical corner. A sink that far from its driver gets a clock
+# buffer halfway.
+set clock_sink_reach 75.0
+set clock_sink_buffer BUFx4_ASAP7_75t_L
+set reach [expr {round($clock_sink_reach * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+    set name [[$iterm getInst] getName]
+    set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $clock_sink_buffer -net [$net getName] \
+      -load_pins [list $name/[[$iterm getMTerm] getName]] -location $location -buffer_name ${name}_clock_buffer
+    set new_net [$iterm getNet]
+    $new_net setSigType CLOCK
+    dict set rewired_nets $net 1
+    dict set rewired_nets $new_net 1
+    puts $report "eco: clock buffer halfway to $name on [$net getName]"
+  }
+}
+
+# Clock gate sizes
+# An ICGx1 that drives a long wire to the first buffer of its tree slewed at up to 100 ps at the
+# slow corner, so a gate whose output slews over the target there takes a larger size.
+set clock_gate_slew_target 45
+set clock_gate_upsize ICGx4_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+  set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+  if {$slew <= $clock_gate_slew_target} continue
+  $inst swapMaster [[ord::get_db] findMaster $clock_gate_upsize]
+  puts $report [format "eco: %s resized to %s, %.1f ps at its output" [$inst getName] $clock_gate_upsize $slew]
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![regexp {^(BUF|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+  if {![dict exists $before $inst] || [lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       $inst setPlacementStatus LOCKED
@@ -73,7 +136,7 @@ foreach inst [$block getInsts] {
       [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   lappend changed $inst
 }
-set touched {}
+set touched $rewired_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -104,7 +167,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
-if {![design_is_routed] || [detailed_route_num_drvs] > 0} { error "eco: [detailed_route_num_drvs] routing violations or unrouted nets" }
+if {![design_is_routed -verbose] || [detailed_route_num_drvs] > 0} { error "eco: [detailed_route_num_drvs] routing violations or unrouted nets" }
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

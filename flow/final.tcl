@@ -4,6 +4,9 @@
 source flow/settings.tcl
 set_thread_count $threads
 
+# The GDS of an earlier run must not stand in for this one
+file delete -force $flow_dir/final.gds
+
 set source $flow_dir/route.odb
 if {[file exists $flow_dir/eco.odb]} { set source $flow_dir/eco.odb }
 puts "final: from $source"

@@ -22,7 +22,9 @@ layout = pya.Layout()
 layout.read(os.path.join(flow_dir, "final.def"), options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"stream: no cell {top} in the DEF")
+    # KLayout returns 0 from sys.exit with a message, so errors exit with a code
+    print(f"stream: no cell {top} in the DEF")
+    sys.exit(1)
 
 # Cells: the LEF views are emptied and the kit's layouts read over them. Vias stay as read.
 for cell in layout.each_cell():
@@ -45,7 +47,8 @@ for cell in stream.each_cell():
         print(f"stream: orphan cell {cell.name}")
         errors += 1
 if errors:
-    sys.exit(f"stream: {errors} errors")
+    print(f"stream: {errors} errors")
+    sys.exit(1)
 
 stream.write(os.path.join(flow_dir, "final.gds"))
 print(f"stream: {os.path.join(flow_dir, 'final.gds')} with {stream.cells()} cells")
