@@ -58,13 +58,16 @@ route: cts
 	  $(OPENROAD) flow/route.tcl
 
 # The ECO stage always measures the routed layout on extracted parasitics, and repairs and
-# routes again only where something fails. Its report is the checkpoint, and eco.odb exists
-# only after a repair.
+# routes again only where something fails. A second round measures the first one's result
+# afresh. Its report is the checkpoint, and eco.odb exists only after a repair.
 eco: route
 	@$(STAGE) $(FLOW)/eco.rpt $(FLOW)/route.odb.hash flow/settings.tcl flow/util.tcl flow/timing.tcl \
 	  flow/extract.tcl flow/eco.tcl $(SDC) -- \
 	  sh -c "EXTRACT_DB=$(FLOW)/route.odb EXTRACT_SPEF=$(FLOW)/route.spef $(OPENROAD) flow/extract.tcl && \
-	    $(OPENROAD) flow/eco.tcl"
+	    ECO_ROUND=1 $(OPENROAD) flow/eco.tcl && \
+	    if [ -f $(FLOW)/eco.odb ]; then \
+	      EXTRACT_DB=$(FLOW)/eco.odb EXTRACT_SPEF=$(FLOW)/eco.spef $(OPENROAD) flow/extract.tcl && \
+	      ECO_ROUND=2 $(OPENROAD) flow/eco.tcl; fi"
 
 final: eco
 	@$(STAGE) $(FLOW)/final.gds $(FLOW)/eco.rpt.hash flow/settings.tcl flow/final.tcl flow/stream_gds.py -- \
