@@ -15,11 +15,12 @@ route-1    as place-2            routed, ECO -44.1    -246     -6.7      not kep
 route-2    48449cd               final       -19.0    -199     +0.2      0        0   58,208, 7,846 um2
 route-3    961444e               final       +2.2     0        -4.6      0        0   58,573, 7,873 um2
 route-4    961444e, no resizing  final       +6.2     0        -5.6      0        0   58,209, 7,846 um2
+route-5    4816605               final       +6.7     0        +5.7      0        0   58,880, 7,895 um2
 ========== ===================== =========== ======== ======== ========= ======== === ========================
 
 Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
 `route-2 <route-2.rst>`_, `route-3 <route-3.rst>`_,
-`route-4 <route-4.rst>`_.
+`route-4 <route-4.rst>`_, `route-5 <route-5.rst>`_ (SIGNOFF PASS).
 
 Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
 at the fast corner), before its ECO stopped. Route-2's and later runs' are the signoff command's, on the final
