@@ -267,6 +267,11 @@ registers. ``scan_en`` drives the test enable of every gate, so all clocks run i
 clock trunks, from the clock pin through the last gating level, route on M5 and M6 only, and the
 leaves below the gates route freely.
 
+The tree builder leaves the free branches' leaves about 100 ps later than the gated trees at SS.
+The ECO stage therefore clocks the correlation array's two phase selects, whose paths end in the
+gated accumulators, from two levels higher on their free branch, and it puts a clock buffer
+halfway to the scan lockup latch, which sits 86 um from the tree that clocks it.
+
 Modes
 -----
 
@@ -384,8 +389,10 @@ Padding of one site               Flops, clock gates and every cell with four or
 Losing a third of M7 matters most over the correlation array, where the wide difference and
 residual buses fan out to the lanes. Padding adds about 0.03 um2 to each padded cell, which for
 the 8,500 estimated flops alone is 0.8% of the core. The project's own scripts report all three
-rules on the final layout. They show no block wire on a reserved M7 track, no clock trunk wire
-below M5, and every padded cell placed legally with its padding.
+rules on the final layout. On run route-5 they show no block wire on a reserved M7 track and
+every padded cell placed legally with its padding, but 30 short clock trunk wires below M5
+(86 um of 1,441 um), between the tree builder's latency-balancing delay buffers. That rule is
+still open.
 
 Power grid and IR drop
 ----------------------
