@@ -119,6 +119,16 @@ already allowed for. The block is constrained to close its side of each port pat
 of the period, and the Liberty models describe that side. A top that keeps its own side within
 the budget therefore meets the port paths.
 
+The mean clock arrivals at the registers on port paths, from the clock pin, were these on the
+final layout of run route-5:
+
+============ ======= ======= =======
+Clock        SS      TT      FF
+============ ======= ======= =======
+``clk``      365 ps  269 ps  215 ps
+``ring_clk`` 387 ps  286 ps  226 ps
+============ ======= ======= =======
+
 =================================================== ============ ============= ============
 Ports                                               Clock        ``func``, max ``shift``
 =================================================== ============ ============= ============
