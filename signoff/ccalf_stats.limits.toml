@@ -102,3 +102,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 4096
+
+# frozen outline at RTL freeze: 199.476 x 154.440 um, 1.3:1 core at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 30806
+max = 30808
