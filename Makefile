@@ -20,7 +20,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))[
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC := constraints/ccalf_stats_func.sdc constraints/ccalf_stats_shift.sdc
 
-.PHONY: all synth kit floorplan pdn place cts route eco final views signoff ci-flow check-placed \
+.PHONY: all synth kit floorplan pdn place cts route eco1 eco2 final views signoff ci-flow check-placed \
   check-floorplan picture picture-final early
 
 all: views
@@ -57,20 +57,23 @@ route: cts
 	  flow/route.tcl $(SDC) -- \
 	  $(OPENROAD) flow/route.tcl
 
-# The ECO stage always measures the routed layout on extracted parasitics, and repairs and
-# routes again only where something fails. A second round measures the first one's result
-# afresh. Its report is the checkpoint, and eco.odb exists only after a repair.
-eco: route
-	@$(STAGE) $(FLOW)/eco.rpt $(FLOW)/route.odb.hash flow/settings.tcl flow/util.tcl flow/timing.tcl \
+# ECO rounds on the routed layout, each a stage of its own on extracted parasitics. Round 1 takes
+# the routed database, edits the clock tree and repairs; round 2 extracts round 1's result afresh
+# and repairs what it left. A round with nothing to repair writes its input unchanged.
+eco1: route
+	@$(STAGE) $(FLOW)/eco1.odb $(FLOW)/route.odb.hash flow/settings.tcl flow/util.tcl flow/timing.tcl \
 	  flow/extract.tcl flow/eco.tcl $(SDC) -- \
 	  sh -c "EXTRACT_DB=$(FLOW)/route.odb EXTRACT_SPEF=$(FLOW)/route.spef $(OPENROAD) flow/extract.tcl && \
-	    ECO_ROUND=1 $(OPENROAD) flow/eco.tcl && \
-	    if [ -f $(FLOW)/eco.odb ]; then \
-	      EXTRACT_DB=$(FLOW)/eco.odb EXTRACT_SPEF=$(FLOW)/eco.spef $(OPENROAD) flow/extract.tcl && \
-	      ECO_ROUND=2 $(OPENROAD) flow/eco.tcl; fi"
+	    ECO_ROUND=1 $(OPENROAD) flow/eco.tcl"
 
-final: eco
-	@$(STAGE) $(FLOW)/final.gds $(FLOW)/eco.rpt.hash flow/settings.tcl flow/final.tcl flow/stream_gds.py -- \
+eco2: eco1
+	@$(STAGE) $(FLOW)/eco2.odb $(FLOW)/eco1.odb.hash flow/settings.tcl flow/util.tcl flow/timing.tcl \
+	  flow/extract.tcl flow/eco.tcl $(SDC) -- \
+	  sh -c "EXTRACT_DB=$(FLOW)/eco1.odb EXTRACT_SPEF=$(FLOW)/eco1.spef $(OPENROAD) flow/extract.tcl && \
+	    ECO_ROUND=2 $(OPENROAD) flow/eco.tcl"
+
+final: eco2
+	@$(STAGE) $(FLOW)/final.gds $(FLOW)/eco2.odb.hash flow/settings.tcl flow/final.tcl flow/stream_gds.py -- \
 	  sh -c "$(OPENROAD) flow/final.tcl && \
 	    klayout -zz -r flow/stream_gds.py -rd flow_dir=$(FLOW) -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP)"
 
@@ -83,6 +86,12 @@ views: final
 	  VIEW=$$view $(STAGE) $(VIEWS)/$(TOP)_$$view.$$kind $(FLOW)/final.gds.hash flow/settings.tcl \
 	    flow/views.tcl $(SDC) -- $(OPENROAD) flow/views.tcl || exit 1; \
 	done
+
+# Committed copies of the LEF, Liberty and SDC views, and the pin table of the committed abstract
+.PHONY: publish-views
+publish-views: views
+	scripts/publish_views.sh
+	python3 scripts/pin_table.py views/$(TOP).lef --out doc/pins.rst
 
 # Sign-off of the final layout: the signoff command, then the project's own checks. Only a
 # failure that signoff/pending lists may stand.

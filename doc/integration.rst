@@ -6,40 +6,67 @@ inside. It routes on M1 to M7 and leaves M8 and M9 to the top. The SoC carries t
 one per encoder pipe, which share the register ring. The ports and registers are specified in the
 Staffa-CCALF interface and the internals in the Staffa-CCALF plan.
 
+Figures below name the run that produced them. Route-5 is the last final layout with a whole
+sign-off run, and figures from its layout are replaced by the release run's before hand-off.
+
 Hand-off views
 --------------
 
-``make views`` builds the final layout and then writes the views below, one corner or mode per
-tool session. Paths are relative to the repository root.
+``make views`` builds the final layout and then writes the views below under ``build/flow/``,
+each corner and mode in a tool run of its own. The small text views are also committed in
+``views/`` at the repository root.
 
-============ ============================================ ==============================================
-View         Path                                         Contents
-============ ============================================ ==============================================
-GDS          ``build/flow/final.gds``                     layout, with each SRAM as an empty cell
-                                                          ``fakeram_256x64`` (the kit has no layout)
-LEF abstract ``build/flow/views/ccalf_stats.lef``         outline, pins, obstructions on M1 to M7
-Liberty      ``build/flow/views/ccalf_stats_SS.lib``,     timing model of one corner each
-             ``_TT.lib``, ``_FF.lib``
-Netlist      ``build/flow/views/ccalf_stats.v``           final netlist without taps and fillers
-SPEF         ``build/flow/views/ccalf_stats_SS.spef``,    parasitics of the final layout
-             ``_TT.spef``, ``_FF.spef``
-SDC          ``build/flow/views/ccalf_stats_func.sdc``,   the block's constraints of each mode
-             ``ccalf_stats_shift.sdc``
-============ ============================================ ==============================================
+============ ============================================== ========= ==========================================
+View         Path under ``build/flow/``                     Committed Contents
+============ ============================================== ========= ==========================================
+GDS          ``final.gds``                                  no        layout, with each SRAM as an empty cell
+                                                                      ``fakeram_256x64`` (the kit has no layout)
+LEF abstract ``views/ccalf_stats.lef``                      yes       outline, pins, obstructions on M1 to M7
+Liberty      ``views/ccalf_stats_SS.lib``, ``_TT.lib``,     yes       timing model of one corner each
+             ``_FF.lib``
+SDC          ``views/ccalf_stats_func.sdc``,                yes       the block's constraints of each mode, as
+             ``ccalf_stats_shift.sdc``                                read on the final layout
+Netlist      ``views/ccalf_stats.v``                        no        final netlist without taps and fillers
+SPEF         ``views/ccalf_stats_SS.spef``, ``_TT.spef``,   no        parasitics of the final layout
+             ``_FF.spef``
+============ ============================================== ========= ==========================================
 
 The GDS is written by the final stage, which ``make views`` runs first, so it sits beside the
-final database rather than under ``views/``. The three SPEF files hold the same RC, because ASAP7
-has one set of extraction rules. Each Liberty model is written in a session of its own, since with
-several corners loaded each model would get the slow clock-to-output and hide hold at the top.
-The models come from the functional SDC without its driving cell, so the top counts its own
-driver once.
+final database rather than under ``views/``. It has no metal fill, because the kit's flow defines
+none for ASAP7. The three SPEF files hold the same RC, because ASAP7 has one set of extraction
+rules. Each Liberty model is written in a run of its own, since with several corners loaded
+each model would get the slow clock-to-output and hide hold at the top. The models come from the
+functional SDC without its driving cell, so the top counts its own driver once. Their arcs are
+referred to the block's clock pins, so they already contain the clock tree.
+
+The SDC views keep the block's port budgets against the register whose clock arrival lies nearest
+the mean (``-reference_pin`` on an internal clock pin). They therefore apply to the block's own
+netlist and SPEF, for example in a flat timing run of the top, and not to the Liberty models.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+``views/`` holds the LEF abstract, the three Liberty models and the two SDC files. Each starts
+with a header that names its generator (``flow/abstract.tcl`` for the LEF, ``flow/views.tcl`` for
+the others) and carries no date or path, so a rebuild from the same layout gives the same file.
+The LEF and SDC headers are ``#`` comments, and the Liberty header is the library's ``comment``
+attribute. The files are never edited by hand. After ``make views`` they are renewed with::
+
+    scripts/publish_views.sh
+    python3 scripts/pin_table.py views/ccalf_stats.lef
+
+The script checks every view before it copies any. It stops, and copies nothing, when a view is
+missing or empty, has no stamp of a finished stage beside it, or lacks its generator header.
+``BUILD_DIR`` selects another build folder and ``PUBLISH_DIR`` another destination. Sign-off
+compares each committed view with the one just built. The LEF and SDC must be equal and the
+Liberty figures must agree within 1%, so a layout change that is not published fails sign-off.
 
 Outline and pins
 ----------------
 
 The die is 199.476 x 154.440 um with its origin at the lower-left corner, and the core lies
 2.16 um inside it on each side (195.156 x 150.120 um). The outline is frozen. All 250 signal
-pins sit on the die edge, and the abstract gives the exact place of each.
+pins sit on the die edge.
 
 ====== ============================================================= ===== ===== ===========================================
 Side   Ports                                                         Pins  Layer Place
@@ -50,6 +77,12 @@ North  ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``       18    M5   
 South  ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``    35    M5    clock and resets at the centre, each scan
                                                                                  chain's pair at the middle of its strip
 ====== ============================================================= ===== ===== ===========================================
+
+The side, layer and centre of every pin are in the pin table, which ``scripts/pin_table.py``
+writes from the LEF abstract into ``doc/pins.rst``. Note that the pin placer does not keep bus
+order. In route-5's abstract the 130 west pins have their centres 0.096 um apart from
+y = 71.004 to 83.388 um, with the luma and chroma bits interleaved, and the east and north pins
+are mixed in the same way. The top must therefore connect each bit where the table puts it.
 
 The views and the power sources assume the block in R0. Its origin should fall on a multiple of
 0.192 um in x and of 0.048 um in y on the top's grid. The M4 and M5 pins then lie on the top's
@@ -69,12 +102,19 @@ VSS   M7    0.032 um     x = 2.384 + 5.376n um        37
 VDD   M7    0.032 um     x = 2.448 + 5.376n um        37
 ===== ===== ============ ============================ =====
 
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
 The reserved track of each group, at x = 0.016 + 0.192k um, carries no wire of the block and
 belongs to the top, for signal and power alike, across the whole block. The abstract blocks M7
 only over the free tracks of groups without a strap, from 0.048 um beside each reserved track.
 A top wire on a reserved track must therefore have the minimum width of 0.032 um, or it breaks the
 M7 spacing to the block's wires beside it. M8 and M9 belong to the top, and the abstract blocks
-neither.
+neither. The project's rule check found no block wire on a reserved track in route-5 (0 of
+2,293 M7 shapes).
+
+M8 straps of the top
+~~~~~~~~~~~~~~~~~~~~
 
 The block assumes that the top runs horizontal M8 straps over it, VDD and VSS alternating every
 5.4 um, so that each rail repeats every 10.8 um. In the block's coordinates the VDD straps have
@@ -89,11 +129,12 @@ Signoff's IR check feeds each rail at these crossings and at no other point.
 M7 pin at each crossing, and writes them to ``signoff/ccalf_stats.power.toml``. It stops with an
 error when a rail has no M7 pin or a point misses its pin. The specification's 2% static drop per
 rail covers the block's grid from the M7 pins down, and the top's drop down to its M8 straps adds
-to it. A top with another M8 pitch or phase must run the IR check again on its own crossings,
-because the block's result holds only for the grid above.
+to it. On route-5 the drop was 0.70% on VDD and 0.50% on VSS at 49.6 mW (TT, workload run), both
+estimates because they rest on the SRAMs' power. A top with another M8 pitch or phase must run the
+IR check again on its own crossings, because the block's result holds only for the grid above.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ============ ================== ======================= ============================ ===================
 Clock        Pin                ``func``                ``shift``                    Uncertainty
@@ -103,11 +144,50 @@ Clock        Pin                ``func``                ``shift``               
                                 ``clk``                 source as ``clk``            8 ps hold
 ============ ================== ======================= ============================ ===================
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time. Each enters a
-two-flop synchronizer in its own domain, so the top need not release them on a clock edge. Each
-must stay low for at least 4 cycles of its own clock with that clock running. After ``ring_rst_n``
-rises, the ring master keeps a quiet time of 5 ``ring_clk`` cycles before it sends the node a
-frame. The outcome of each reset is given in the Staffa-CCALF interface, section Resets.
+Each clock is buffered at its pin and distributed by the block's own tree, so the top delivers
+an edge at the pin and builds nothing inside the block. The insertion delay below is the mean
+arrival of the clock at its registers (the SRAM clock pins left out), measured from the pin.
+Every figure of this section depends on the clock tree, which differs between layouts.
+
+**Figures of the release run.** Values marked * are route-5's (sign-off clock and slack checks on
+its final layout) and must be replaced by the release run's.
+
+==================================================== ========== ========== ==========
+Figure                                               SS         TT         FF
+==================================================== ========== ========== ==========
+``clk`` insertion delay                              365 ps *   269 ps *   215 ps *
+``ring_clk`` insertion delay                         387 ps *   286 ps *   226 ps *
+``clk`` port registers, furthest from the mean       46.9 ps *  38.0 ps *  32.9 ps *
+``ring_clk`` port registers, furthest from the mean  11.4 ps *  7.6 ps *   5.8 ps *
+Worst hold slack (input ``luma_data[9]``)            17.3 ps *  10.4 ps *  5.7 ps *
+==================================================== ========== ========== ==========
+
+The specification's limit for the port registers is 5% of the period from the mean, which in
+``func`` is 47.6 ps for ``clk`` and 0.5 ns for ``ring_clk``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low and may
+be asserted at any time. Each enters a two-flop synchronizer in its own domain, so the top need
+not release them on a clock edge, and the two may be released in either order.
+
+===================================================== ============================================
+Rule                                                  Value
+===================================================== ============================================
+Minimum low time, with the domain's clock running     4 cycles of ``clk`` or of ``ring_clk``
+Readies low after the pin falls                       2 or 3 cycles of the domain's clock
+Domain out of reset after the pin rises               2 or 3 cycles of the domain's clock
+Outputs defined at power-up                           once the first reset has been low 3 cycles
+Ring master's quiet time after ``ring_rst_n`` rises   5 ``ring_clk`` cycles before the first frame
+===================================================== ============================================
+
+At power-up both clocks are started, both resets are held low for at least 4 cycles of their
+own clocks, and the neighbours count no handshake before the first 3 cycles of reset have passed.
+After the ring's quiet time, firmware writes the picture size and coefficients and commits them.
+The luma input accepts up to two beats of a picture and then waits until a commit is pending, so
+the streams may start before the commit. A reset of one domain alone leaves the other consistent.
+Its outcome is given in the Staffa-CCALF interface, section Resets.
 
 Port timing
 -----------
@@ -118,16 +198,6 @@ the mean arrival of the clock at the block's registers, so the block's clock ins
 already allowed for. The block is constrained to close its side of each port path in the rest
 of the period, and the Liberty models describe that side. A top that keeps its own side within
 the budget therefore meets the port paths.
-
-The mean clock arrivals at the registers on port paths, from the clock pin, were these on the
-final layout of run route-5:
-
-============ ======= ======= =======
-Clock        SS      TT      FF
-============ ======= ======= =======
-``clk``      365 ps  269 ps  215 ps
-``ring_clk`` 387 ps  286 ps  226 ps
-============ ======= ======= =======
 
 =================================================== ============ ============= ============
 Ports                                               Clock        ``func``, max ``shift``
@@ -145,24 +215,64 @@ arrival at the block's registers. Inputs are taken as driven by a ``BUFx2_ASAP7_
 outputs as loaded with 10 fF. The two reset pins and the paths between the clocks are bounded
 to one core period (0.952 ns) with no hold check. In ``func`` the SDC holds ``scan_en`` at 0.
 
+Each input reaches the flops below, and each output is driven straight from one flop. The
+registers were traced by a timing run on route-5's final database (``func`` at SS, and
+``shift`` for the scan ports).
+
+======================================== ==========================================================
+Ports                                    Registers
+======================================== ==========================================================
+``luma_data``, ``luma_first``,           two-beat input buffer of the luma store
+``luma_picture``                         (``u_luma_store.u_buffer.entry``)
+``luma_valid``                           the same buffer, its count, write pointer and ready flop
+``luma_ready``                           ``u_luma_store.u_buffer.in_ready_reg``
+``chroma_data``, ``chroma_first``,       two-beat input buffer of the chroma input
+``chroma_picture``                       (``u_chroma_unpack.u_buffer.entry``)
+``chroma_valid``                         the same buffer, its count, write pointer and ready flop
+``chroma_ready``                         ``u_chroma_unpack.u_buffer.in_ready_reg``
+``stats_data``, ``stats_last``,          output buffer of the statistics queue
+``stats_valid``                          (``u_stats_queue.out_data``, ``out_last``, ``out_valid``)
+``stats_ready``                          every flop of that output buffer
+``ring_in``                              the node's forwarding register (``u_ring_node.ring_out``)
+                                         and its received byte (``u_ring_node.ring_byte``)
+``ring_out``                             ``u_ring_node.ring_out``
+``rst_n``, ``ring_rst_n``                first stage of each reset synchronizer
+                                         (``u_core_reset.meta_reg``,
+                                         ``u_ring_node.u_ring_reset.meta_reg``)
+``scan_en``                              scan enable of every flop, test enable of every clock gate
+``scan_in[i]``, ``scan_out[i]``          first and last flop of chain ``i`` (see Scan)
+======================================== ==========================================================
+
 Scan
 ----
 
-Each flop is a scan flop on one of 16 chains, balanced to one flop (433 or 434 flops each in run
-place-2). Chain ``i`` enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and the two pins
-stand side by side at the middle of the chain's strip on the south edge, chain 0 in the west.
+Every flop is a scan flop on one of 16 chains, balanced to one flop. In route-5 the chains held
+6,938 flops, 434 on chains 0 to 9 and 433 on chains 10 to 15. Chain ``i`` enters at
+``scan_in[i]`` and leaves at ``scan_out[i]``, and the two pins stand side by side at the middle of
+the chain's strip on the south edge, chain 0 in the west. Each chain runs up the west half of its
+strip and down the east half. The kit's scan flop has only an inverted output, and each flop's
+scan input takes the previous flop's ``QN``, so a bit is inverted once at every flop it passes.
+It leaves a chain of 434 flops true and a chain of 433 flops inverted.
+
 ``scan_en`` drives the scan enable of the flops and the test enable of all clock gates, so all
 clocks run while it is high. It must be low in functional operation, and ``scan_out`` is
-undefined outside scan shift.
+undefined outside scan shift. Shift runs at 200 MHz, with ``clk`` and ``ring_clk`` both at 5.0 ns
+from one tester source. In ``shift`` the SDC leaves ``scan_en`` free, so shift, capture and the
+scan-enable tree are all timed at 5.0 ns, with 1.0 ns of budget outside the block against the
+mean arrival of ``clk``. Capture at the functional period is not timed, because ``func`` holds
+``scan_en`` at 0.
 
-Shift runs at 200 MHz, with ``clk`` and ``ring_clk`` both at 5.0 ns from one tester source.
-Chain 8 ends in the ring domain, behind a lockup latch on the core clock that holds the last core
-bit for half a cycle across the two clock trees. Its output ``scan_out[8]`` is therefore timed on
-``ring_clk``, and ``ring_clk`` must run in phase with ``clk`` during shift.
+Chain 8 ends in the ring domain. Its ring-domain tail follows a lockup latch
+(``scan_lockup_ring``, a ``DLLx1_ASAP7_75t_L``) on the core clock, which holds the last core bit
+for half a cycle across the two clock trees. Its output ``scan_out[8]`` is therefore timed on
+``ring_clk``, and ``ring_clk`` must run in phase with ``clk`` during shift. The latch is placed at
+the first ring-domain flop and clocked from the tree of the core flop ahead of it, so how it is
+reached depends on the clock tree of the release layout.
 
 Two instances on the ring
 -------------------------
 
+Each instance carries one encoder pipe of 4K120 10-bit 4:2:0 video, and the pair carries 8K60.
 The ring master and the two instances form one byte-wide loop. The master's output drives
 ``ring_in`` of the first instance, whose ``ring_out`` drives ``ring_in`` of the second, and the
 second instance's ``ring_out`` returns to the master. Each node adds one ``ring_clk`` cycle. A
@@ -172,3 +282,33 @@ master and hop 1 the second. A node in reset still forwards each byte and decrem
 field, so a ring reset of one instance leaves the other reachable. All nodes run on one
 ``ring_clk``, and the top times the wires between them with the Liberty models. The frame format
 is given in the Staffa-CCALF interface, section Register ring.
+
+Each instance has its own ``clk``, ``rst_n`` and ``ring_rst_n`` pins and its own settings, so
+firmware commits each instance's settings through its own hop. The ring master's quiet time of
+5 ``ring_clk`` cycles applies to each instance after its own ring reset.
+
+SRAM views
+----------
+
+The kit's ``fakeram_256x64`` has a typical Liberty view only, which the flow loads at every
+corner, and no layout. The SDC gives it twice the cell derate (10%) to cover the missing corners.
+Figures that rest on it are estimates: the timing of paths through the SRAMs, the power (49.6 mW
+at TT on the workload run of route-5, 34.3 mW of it in the SRAMs) and the static IR drop. The
+Liberty models and the clock figures do not rest on it, since every port path starts and ends at
+flops outside the SRAMs and the insertion delay leaves the SRAM clock pins out.
+
+Open items
+----------
+
+The sign-off items that are still open are listed, each with its figure, in ``signoff/pending``.
+On route-5 these were the clock trunk rule (30 short wires below M5 between the tree builder's
+delay buffers) and the clock slew at the correlation array's clock gates (96.0 ps at SS, 64.1 ps
+at TT against 60 ps). Both concern the clock tree, so the figures of the release run above are
+read again once it is closed.
+
+The views stage extracts the final layout and writes its SPEF, but does not read it back before
+timing. The Liberty models, and the reference registers of the SDC views, therefore come from
+timing without wire parasitics. The views stage run again on route-5's final layout with the
+SPEF read back gave an SS model whose clock-to-output differs by up to 230 ps, and SDC views that
+refer to other registers. The views must not be handed off until the views stage times on the
+extracted parasitics.

@@ -267,10 +267,34 @@ registers. ``scan_en`` drives the test enable of every gate, so all clocks run i
 clock trunks, from the clock pin through the last gating level, route on M5 and M6 only, and the
 leaves below the gates route freely.
 
-The tree builder leaves the free branches' leaves about 100 ps later than the gated trees at SS.
-The ECO stage therefore clocks the correlation array's two phase selects, whose paths end in the
-gated accumulators, from two levels higher on their free branch, and it puts a clock buffer
-halfway to the scan lockup latch, which sits 86 um from the tree that clocks it.
+Clock structure
+~~~~~~~~~~~~~~~
+
+The tree is built from the register groups, so that the gated and the free branches come out
+alike and the trunk holds only long nets.
+
+* The core is divided into a grid of four columns by two rows. The ungated registers of each
+  region hang behind one branch buffer at their centre.
+* Each register gate is moved to the centre of the registers that it clocks. Where they spread
+  over several regions, the gate is cloned, one copy a region, so that every gated branch spans
+  one region like a free branch. Regions with fewer than 24 registers join the nearest group.
+  The correlation array's four gates become four copies each, and the two edge-column gates
+  three and four.
+* Each SRAM gate stays by its enable logic between the SRAM rows, with a buffer beside it that
+  drives the 25 fF pin. Moved to the pin, it took the trunk out to the die's corners.
+* After the tree is built, each gate gets the smallest size whose output slews at most 40 ps at
+  SS.
+* The tree builder pads the shallow branches (SRAM gates and small gates) with chains of delay
+  buffers on the trunk. These are taken out, and each gate or branch buffer that a chain fed gets
+  the same number of buffers on its own output. The trunk then has no net short enough to route
+  locally, and the padding only runs while its gate is open.
+* A clock sink more than 75 um from its driver gets a buffer halfway. This is the scan lockup
+  latch, which sits where chain 8 turns to the ring domain.
+
+No useful skew is planned. The phase selects of the correlation array were clocked early by an
+ECO on route-5, because the gated trees then arrived about 100 ps before the free branches at
+SS. On the rebuilt tree the worst path at SS after the tree is the luma read, and setup is met
+without moving any clock pin.
 
 Modes
 -----

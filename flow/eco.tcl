@@ -1,42 +1,40 @@
 # ECO rounds on the routed database: repair on extracted parasitics, then incremental routing
 # Usage: ECO_ROUND=1|2 openroad -exit flow/eco.tcl   (after flow/extract.tcl has written the SPEF
-#        of route.odb for round 1, of eco.odb for round 2)
+#        of route.odb for round 1, of eco1.odb for round 2)
+# Round 1 writes eco1.odb and eco1.rpt, round 2 eco2.odb and eco2.rpt. A round that finds nothing
+# to repair writes its input unchanged.
 
 source flow/settings.tcl
 source flow/util.tcl
 set_thread_count $threads
 
-# Round 1 starts from the routed database and also edits the clock tree. Round 2 starts from the
-# result of round 1, extracted afresh, because round 1 timed its own new cells on estimated wires
-# and sign-off then read 8.6 ps less hold at FF than round 1 had left. Round 2 repairs hold to a
-# margin that covers that difference.
+# Round 1 starts from the routed database. Round 2 starts from the result of round 1, extracted
+# afresh, because round 1 times its own new cells on estimated wires, and sign-off read 8.6 ps
+# less hold at FF than round 1 had left. Round 2 repairs hold to a margin that covers that.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round == 1} {
   set source route
   set hold_margin_now $eco_hold_margin
 } else {
-  set source eco
-  set hold_margin_now 10
+  set source eco1
+  set hold_margin_now $eco_final_hold_margin
 }
+set result eco$round
+# The SDC is read after the parasitics, as sign-off reads it, since its port budgets count from
+# the registers' mean clock arrival on the parasitics at hand.
 read_slow_and_fast
 read_db $flow_dir/$source.odb
+define_flow_scenes {slow fast} $flow_dir/$source.spef
 set ::clock_tree_built 1
 source flow/timing.tcl
 source $kit_dir/padding.tcl
 set_max_transition $clock_max_slew -clock_path [all_clocks]
-read_spef -corner slow $flow_dir/$source.spef
-read_spef -corner fast $flow_dir/$source.spef
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Violations on the routed layout
-# A database from an earlier run must not stand in for this one, so round 1 removes it first.
-if {$round == 1} {
-  file delete -force $flow_dir/eco.odb
-  set report [open $flow_dir/eco.rpt w]
-} else {
-  set report [open $flow_dir/eco.rpt a]
-}
+file delete -force $flow_dir/$result.odb
+set report [open $flow_dir/$result.rpt w]
 proc violations {stage hold_margin} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -51,8 +49,9 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 if {![violations [expr {$round == 1 ? "routed" : "round 1"}] [expr {$round == 1 ? 0 : $hold_margin_now}]]} {
-  puts $report "eco: nothing to repair in round $round, final takes $source.odb"
+  puts $report "eco: nothing to repair in round $round, $result.odb is $source.odb"
   close $report
+  write_db $flow_dir/$result.odb
   exit
 }
 
@@ -69,55 +68,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set rewired_nets {}
-if {$round == 1} {
-  # Useful skew
-  # The correlation array's two phase selects sit on a free branch whose leaves arrive about 100 ps
-  # after the accumulator gates' trees at the slow corner, and their fan-out to every lane takes five
-  # buffer levels. Their clock pins move two levels up that branch, ahead of the branch's own tree.
-  set early_registers {u_corr_array.select_zero_reg u_corr_array.select_one_reg}
-  foreach name $early_registers {
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    set net [$clock_pin getNet]
-    dict set rewired_nets $net 1
-    for {set level 0} {$level < 2} {incr level} {
-      foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
-        if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-      }
-    }
-    $clock_pin disconnect
-    $clock_pin connect $net
-    dict set rewired_nets $net 1
-    puts $report "eco: $name clocked from [$net getName]"
-  }
-
-  # Distant clock sinks
-  # The scan lockup latch is clocked from the tree of the flop ahead of it in its chain, but sits
-  # where the chain turns to the ring domain, about 80 um from that tree's nearest buffer, and its
-  # clock pin slewed at 67 ps at the typical corner. A sink that far from its driver gets a clock
-  # buffer halfway.
-  set clock_sink_reach 75.0
-  set clock_sink_buffer BUFx4_ASAP7_75t_L
-  set reach [expr {round($clock_sink_reach * $dbu)}]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
-      set name [[$iterm getInst] getName]
-      set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
-      insert_buffer -buffer_cell $clock_sink_buffer -net [$net getName] \
-        -load_pins [list $name/[[$iterm getMTerm] getName]] -location $location -buffer_name ${name}_clock_buffer
-      set new_net [$iterm getNet]
-      $new_net setSigType CLOCK
-      dict set rewired_nets $net 1
-      dict set rewired_nets $new_net 1
-      puts $report "eco: clock buffer halfway to $name on [$net getName]"
-    }
-  }
-}
-
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin_now -max_buffer_percent $hold_buffer_percent
@@ -180,4 +130,4 @@ global_connect
 violations [expr {$round == 1 ? "repaired" : "round 2"}] 0
 close $report
 
-write_db $flow_dir/eco.odb
+write_db $flow_dir/$result.odb

@@ -1,4 +1,4 @@
-# Final database, DEF and netlist, from the ECO's database where there is one
+# Final database, DEF and netlist, from the second ECO round's database
 # Usage: openroad -exit flow/final.tcl
 
 source flow/settings.tcl
@@ -7,8 +7,7 @@ set_thread_count $threads
 # The GDS of an earlier run must not stand in for this one
 file delete -force $flow_dir/final.gds
 
-set source $flow_dir/route.odb
-if {[file exists $flow_dir/eco.odb]} { set source $flow_dir/eco.odb }
+set source $flow_dir/eco2.odb
 puts "final: from $source"
 read_db $source
 if {![design_is_routed]} { error "final: $source has unrouted nets" }

@@ -8,6 +8,7 @@ set_thread_count $threads
 source $platform_dir/liberty_suppressions.tcl
 foreach lib $slow_libs { read_liberty $lib }
 read_db $flow_dir/pdn.odb
+define_flow_scenes {slow}
 source flow/timing.tcl
 source $kit_dir/padding.tcl
 

@@ -7,6 +7,7 @@ set_thread_count $threads
 
 read_slow_and_fast
 read_db $flow_dir/cts.odb
+define_flow_scenes {slow fast}
 set ::clock_tree_built 1
 source flow/timing.tcl
 source $kit_dir/padding.tcl
@@ -19,6 +20,9 @@ pin_access
 global_route -congestion_iterations $congestion_iterations -verbose \
   -congestion_report_file $flow_dir/congestion.rpt
 estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival on the routes' parasitics
+source flow/timing.tcl
+set_max_transition $clock_max_slew -clock_path [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -118,16 +118,23 @@ set cell_padding     1
 # rows), beside the gates on the trunk. The ring tree's root is delayed by a chain of buffers.
 # The port buffers and the chain are placed an inset inside the pin. The clock-pin slew limit is
 # the specification's typical-corner figure, built to hold at the slow corner.
-set sram_clock_buffer    BUFx8_ASAP7_75t_L
+set sram_clock_buffers   {BUFx8_ASAP7_75t_L}
 set clock_port_buffer    BUFx6f_ASAP7_75t_L
 set free_branch_regions  {clk 4 2 ring_clk 1 1}
 set free_branch_buffer   BUFx16f_ASAP7_75t_L
 set clock_inset          4.0
 set ring_delay_buffer    BUFx4_ASAP7_75t_L
+set gate_min_sinks       24
+set gate_sizes           {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_max_slew        40
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size     20
 set cts_cluster_diameter 40
+set cts_options          {}
+set gate_delay_buffer    BUFx12_ASAP7_75t_L
+set clock_sink_reach     75.0
+set clock_sink_buffer    BUFx4_ASAP7_75t_L
 set clock_max_slew       60
 
 # Timing repair (ps, and percent for slew and capacitance)
@@ -138,6 +145,7 @@ set hold_margin          8
 set hold_buffer_percent  20
 set eco_setup_margin     3
 set eco_hold_margin      3
+set eco_final_hold_margin 10
 set slew_margin          30
 set cap_margin           30
 

@@ -38,6 +38,16 @@ check() {
   fi
 }
 
+# The three rule reports, kept beside the sign-off folder, which every signoff run empties
+rules_report=${BUILD_DIR:-build}/signoff/rules.rpt
+rules() {
+  mkdir -p "$(dirname "$rules_report")"
+  timeout 1800 openroad -no_init -exit scripts/check_rules.tcl > "$rules_report" 2>&1
+  status=$?
+  grep -E '^(rule|rules|  )' "$rules_report"
+  return $status
+}
+
 # Clock-tree slew, one session for each corner and mode
 clock_slew() {
   status=0
@@ -54,7 +64,7 @@ clock_slew() {
 check signoff signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-12}" ${SIGNOFF_FLAGS:-}
 
 # Own checks
-check check_rules timeout 1800 openroad -no_init -exit scripts/check_rules.tcl
+check check_rules rules
 check scan_flush timeout 3600 scripts/scan_flush.sh
 check four_state timeout 1200 scripts/four_state.sh
 check slvt timeout 600 openroad -no_init -exit scripts/check_slvt.tcl

@@ -17,10 +17,22 @@ proc check_vt_share {limit} {
   if {$share > $limit} { error [format "SLVT share %.1f%% is over %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]] }
 }
 
-# Slow and fast corners, slow first since the tree is characterised at the first corner
+# Liberty of the slow and the fast corner. The SRAM's one view serves both.
 proc read_slow_and_fast {} {
-  define_corners slow fast
   source $::platform_dir/liberty_suppressions.tcl
-  foreach lib $::slow_libs { read_liberty -corner slow $lib }
-  foreach lib $::fast_libs { read_liberty -corner fast $lib }
+  foreach lib $::slow_libs { read_liberty $lib }
+  foreach lib $::fast_libs { if {$lib ne $::sram_lib} { read_liberty $lib } }
+}
+
+# Scenes: sign-off's two modes, func and shift, each at the given corners (slow, fast), named
+# MODE_CORNER, slow first since the tree is characterised at the first scene. With a SPEF, every
+# scene reads its parasitics. flow/timing.tcl defines each mode's scenes just before it reads the
+# mode's SDC: OpenSTA left a mode unconstrained when every scene was defined ahead of the SDCs.
+proc define_flow_scenes {corners {spef ""}} {
+  set ::flow_corners $corners
+  set ::flow_spef ""
+  if {$spef ne ""} {
+    read_spef -name extracted $spef
+    set ::flow_spef extracted
+  }
 }

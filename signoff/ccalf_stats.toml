@@ -55,12 +55,10 @@ from = ["rst_n", "ring_rst_n"]
 reason = "reset pins, asynchronous, each into its own domain's reset synchronizer"
 
 # Faults of the own checks, each damaging the final layout's file that its check reads
-# The trunk rule fails on the final layout itself (signoff/pending), so this fault is judged on
-# the other two rules.
 [[fault]]
 name = "rule_breaks"
 build = "timeout 900 openroad -no_init -exit tests/faults/rule_breaks.tcl"
-command = "env CHECK_RULES='tracks padding' sh flow/signoff.sh check_rules"
+command = "sh flow/signoff.sh check_rules"
 says = "violations in build/flow/final.odb"
 needs = ["build/flow/final.odb"]
 
@@ -90,10 +88,22 @@ command = "sh flow/signoff.sh utilization"
 says = "of the frozen core"
 needs = ["build/flow/final.odb"]
 
-# The clock-slew check misses on the final layout at SS and TT (signoff/pending), so this fault is
-# judged at FF, where the clean layout passes.
 [[fault]]
-name = "clock_buffer_shrink"
+name = "clock_buffer_shrink_SS"
+build = "timeout 900 openroad -no_init -exit tests/faults/clock_buffer_shrink.tcl"
+command = "env CORNER=SS MODE=func timeout 900 openroad -no_init -exit scripts/check_clock_slew.tcl"
+says = "clock-tree pins over"
+needs = ["build/flow/final.odb", "build/flow/views/ccalf_stats_*.spef"]
+
+[[fault]]
+name = "clock_buffer_shrink_TT"
+build = "timeout 900 openroad -no_init -exit tests/faults/clock_buffer_shrink.tcl"
+command = "env CORNER=TT MODE=func timeout 900 openroad -no_init -exit scripts/check_clock_slew.tcl"
+says = "clock-tree pins over"
+needs = ["build/flow/final.odb", "build/flow/views/ccalf_stats_*.spef"]
+
+[[fault]]
+name = "clock_buffer_shrink_FF"
 build = "timeout 900 openroad -no_init -exit tests/faults/clock_buffer_shrink.tcl"
 command = "env CORNER=FF MODE=func timeout 900 openroad -no_init -exit scripts/check_clock_slew.tcl"
 says = "clock-tree pins over"
