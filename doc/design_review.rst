@@ -177,3 +177,89 @@ A second review of the revised plan found six more cases.
      - A ``chroma_first`` that meets a stored CTU without the first-CTU flag discards that CTU and
        waits for the next one.
      - ``+test=framing`` (``chroma_first`` with two CTUs stored).
+
+Closure reading of route-5
+--------------------------
+
+Route-5 passed sign-off with thin margins and two of the project's own checks open, so its
+records, scripts, constraints and layout picture were read once more. The findings below were
+settled by run release-1, the clean ``make signoff`` of the release, unless the row names
+another run. The runs are described in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 32 20
+
+   * - No.
+     - Severity
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - serious
+     - The clock tree caused both open checks and the thin margins. The gated trees of the
+       correlation array arrived about 100 ps before the free branches at SS. Its ICGx1 gates sat
+       by their enable logic and drove long wires to their trees (96 ps of slew at SS). The tree
+       builder padded the early branches with delay buffers a few microns apart on the trunk,
+       whose nets routed on M2 to M4 (30 wires, 86 um). The tree stage added 6,590 hold buffers,
+       and setup was met only by moving the phase selects' clock pins in the ECO.
+     - The tree is built from the register groups (Staffa-CCALF plan, Clock structure). Each
+       register gate is moved to its registers and cloned per region, and sized for its load.
+       The delay chains on the trunk are replaced by buffers below the gates they fed, so no
+       trunk net is short enough to route locally. No useful skew is needed. The before and
+       after figures are in the record of release-1.
+     - release-1: the trunk rule and the clock-slew check, scripts/clock_report.tcl at SS, TT
+       and FF; route-6 for the tree variants.
+   * - 2
+     - moderate
+     - The worst hold was +5.7 ps at FF on a luma input, short of the ECO's 10 ps margin.
+     - The ECO read the SDC before the extracted parasitics. The port budgets count from the
+       register nearest the mean clock arrival, and without parasitics the SDC chose another
+       register (``u_diamond_unit.operand_alf[0]`` against sign-off's
+       ``u_cand_dist.g_lane[0].u_lane.filter_sum_q[13]``). On route-5's final layout this alone
+       moves the luma input's hold at FF from +6.2 to +2.0 ps. Every stage now reads the SDC
+       after its parasitics, as sign-off does. The flow still picks one reference register for
+       both corners, where sign-off picks one at each.
+     - release-1, hold of the port paths in the flow's ECO report against sign-off's.
+   * - 3
+     - moderate
+     - The flow timed ``scan_en`` in ``func`` as a free input with a five-period bound, while
+       sign-off holds it at 0 in ``func`` and times ``shift`` on its own, so the flow's figures
+       and sign-off's disagreed.
+     - Every OpenROAD stage defines sign-off's two modes at both corners and reads each mode's
+       own SDC. Repair sees every path of both modes.
+     - release-1, the ECO report's slack against sign-off's.
+   * - 4
+     - moderate
+     - Port skew was 46.9 ps against a limit of 47.6 ps.
+     - Rebuilt with the tree. The port registers' spread is reported against the limit.
+     - release-1, sign-off's clocks check.
+   * - 5
+     - moderate
+     - The ECO rounds of route-5 ran in a scratch folder and were installed under the stage's
+       content hash, so the signed-off database did not come from ``make``.
+     - Each ECO round is a make stage of its own (``eco1``, ``eco2``) with its own checkpoint,
+       and release-1 ran from a clean checkout with an empty build folder.
+     - release-1.
+   * - 6
+     - minor
+     - The README's "0 DRC beyond stock classes" did not say what was checked.
+     - The README now says what the drc check read and found: the kit's deck on a sample of the
+       die's windows, the GDS against the database, and the markers of the classes that stock
+       blocks also break, which the check does not judge.
+     - release-1, sign-off's drc check.
+   * - 7
+     - serious
+     - The hand-off views were timed without wires. The views stage extracted the parasitics
+       and wrote the SPEF but never read it back, so the Liberty models and the SDC views were
+       computed on unwired nets (clock-to-output off by up to 230 ps on ``scan_out[15]``).
+     - The views stage reads the SPEF back before it writes the models and the SDC.
+     - release-1, sign-off's rebuilt check on the committed views.
+   * - 8
+     - serious
+     - With sign-off's two modes in one session, a second read of an SDC left that mode's clocks
+       ideal, because the port-budget helper propagates the clocks of the command scene, which
+       set_mode does not move. The first tree run then repaired hold against ideal clocks and
+       added hold buffers that cost 300 ps of setup on ``stats_ready``.
+     - The timing set-up moves the command scene to the mode before each read.
+     - route-6, release-1.

@@ -248,6 +248,14 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
+# Long clock wires
+# Without the delay chains, a leaf buffer of the top tree drives gates up to 80 um away, and the
+# SRAM gates' clock inputs slewed at 168 ps at SS. Clock wires longer than clock_max_wire get
+# buffers, which keep the trunk's nets long.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_max_wire
+detailed_placement
+
 # Clock gate sizes
 # Once the tree is built, a gate drives the first buffers of its tree. Each gets the smallest
 # size whose output slews at most gate_max_slew at the slow corner.
@@ -286,6 +294,9 @@ while {[set gap [expr {[fast_arrival clk] - [fast_arrival ring_clk]}]] > 0} {
 }
 puts [format "ring_clk: %d delay buffers, mean arrival %.1f ps against clk %.1f ps at the fast corner" \
   $delay_buffers [fast_arrival ring_clk] [fast_arrival clk]]
+# The chain stands at the pin, away from the ring tree's root buffer
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_max_wire
 detailed_placement
 
 # Port budgets and timing repair on the built tree
