@@ -26,6 +26,7 @@ read_db $database
 set block [ord::get_db_block]
 if {$spef eq "none"} {
   source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   read_spef $spef

@@ -54,11 +54,20 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "reset pins, asynchronous, each into its own domain's reset synchronizer"
 
-# Faults of the own checks, each damaging the final layout's file that its check reads
+# Faults of the own checks, each damaging the final layout's file that its check reads. One damaged
+# layout breaks all three manufacturability rules, and each rule's report is judged on it alone.
+# The trunk rule fails on the final layout itself (signoff/pending), so its report has no fault.
 [[fault]]
-name = "rule_breaks"
+name = "rule_breaks_tracks"
 build = "timeout 900 openroad -no_init -exit tests/faults/rule_breaks.tcl"
-command = "sh flow/signoff.sh check_rules"
+command = "env CHECK_RULES=tracks sh flow/signoff.sh check_rules"
+says = "violations in build/flow/final.odb"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "rule_breaks_padding"
+build = "timeout 900 openroad -no_init -exit tests/faults/rule_breaks.tcl"
+command = "env CHECK_RULES=padding sh flow/signoff.sh check_rules"
 says = "violations in build/flow/final.odb"
 needs = ["build/flow/final.odb"]
 
