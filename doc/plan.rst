@@ -404,8 +404,9 @@ One M7 track in three reserved    The kit's M7 grid (offset 0.016 um, pitch 0.06
                                   the two free tracks of each group of three, at a 0.192 um pitch.
                                   Tracks at x = 0.016 + 0.192k um from the die origin stay with the
                                   top, for signal and power wires alike.
-Clock trunk on M5 and M6          Clock nets from the root through the last gating level get M5 and
-                                  M6 as their only routing layers.
+Clock trunk on M5 and M6          The global router's clock layers are M5 and M6. It applies them to
+                                  clock nets with no register clock pin among their loads, which
+                                  leaves out the nets that end at a gate (see below).
 Padding of one site               Flops, clock gates and every cell with four or more signal inputs,
                                   found from the cell LEFs, get one site (0.054 um) on each side.
 ================================= ======================================================================
@@ -413,10 +414,13 @@ Padding of one site               Flops, clock gates and every cell with four or
 Losing a third of M7 matters most over the correlation array, where the wide difference and
 residual buses fan out to the lanes. Padding adds about 0.03 um2 to each padded cell, which for
 the 8,500 estimated flops alone is 0.8% of the core. The project's own scripts report all three
-rules on the final layout. On run route-5 they show no block wire on a reserved M7 track and
-every padded cell placed legally with its padding, but 30 short clock trunk wires below M5
-(86 um of 1,441 um), between the tree builder's latency-balancing delay buffers. That rule is
-still open.
+rules on the final layout. On run release-1 they show no block wire on a reserved M7 track and
+every padded cell placed legally with its padding, but the clock trunk still has short wires
+below M5, and that rule is open. The global router keeps a clock net on the clock layers only
+when none of its loads is a register clock pin, and a clock gate's CLK pin counts as one, so the
+last trunk net in front of each gate routes partly on M3 and M4. The detailed router also leaves
+short M3 and M4 jogs beside the via stacks of nets that it routes on M5 and M6. A buffer in front
+of every gate moved the first cause but not the second (runs/route-6.rst).
 
 Power grid and IR drop
 ----------------------

@@ -79,16 +79,19 @@ foreach net [$block getNets] {
 puts [format "clock report %s: worst clock-tree pin slew %.1f ps at %s" $corner $worst $worst_pin]
 
 # Cells of the tree and of the hold repair
-set counts {gates 0 tree 0 delay 0 hold 0}
+set counts {gates 0 tree 0 hold 0}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} { dict incr counts gates }
-  if {[regexp {^(clkbuf|clkload|delaybuf)} $name]} { dict incr counts tree }
-  if {[regexp {^delaybuf} $name]} { dict incr counts delay }
-  if {[regexp {^hold} $name]} { dict incr counts hold }
+  if {[regexp {^hold} [$inst getName]]} { dict incr counts hold }
+  if {![regexp {^(BUF|INV|CKINV)} $master]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict incr counts tree
+    }
+  }
 }
-puts "clock report $corner: [dict get $counts gates] clock gates, [dict get $counts tree] tree buffers ([dict get $counts delay] latency-balancing), [dict get $counts hold] hold buffers"
+puts "clock report $corner: [dict get $counts gates] clock gates, [dict get $counts tree] buffers and inverters driving clock nets, [dict get $counts hold] hold buffers"
 
 # Clock power, with the SDC's default activity
 report_power
