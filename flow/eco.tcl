@@ -18,6 +18,11 @@ if {$round == 1} {
 } else {
   set source eco1
   set hold_margin_now $eco_final_hold_margin
+  # The 10 ps margin covers the estimated wires of cells that round 1 added. Where round 1 only
+  # swapped threshold voltages, its parasitics are exact and round 1's margin stands.
+  set round1_report [open $flow_dir/eco1.rpt]
+  if {![regexp {cells added or changed} [read $round1_report]]} { set hold_margin_now $eco_hold_margin }
+  close $round1_report
 }
 set result eco$round
 # The SDC is read after the parasitics, as sign-off reads it, since its port budgets count from
@@ -50,6 +55,86 @@ report_tns -max
 report_tns -min
 if {![violations [expr {$round == 1 ? "routed" : "round 1"}] [expr {$round == 1 ? 0 : $hold_margin_now}]]} {
   puts $report "eco: nothing to repair in round $round, $result.odb is $source.odb"
+  close $report
+  write_db $flow_dir/$result.odb
+  exit
+}
+
+# Hold by threshold voltage
+# A hold miss of a few picoseconds is mended first by threshold-voltage swaps, which keep every
+# footprint, pin and wire, so nothing is routed again: LVT and SLVT cells on the data path become
+# RVT, and the buffers and the gate of a clock branch that serves the capturing cell alone (an
+# SRAM's clock buffer, its gate's delay buffers and the gate) become SLVT. Buffers and the incremental route are left
+# for what the swaps cannot reach: on release-1, ten hold buffers sent the router into 1,400
+# violations and three stops on pins without access points (DRT-1231).
+proc vt_twin {master from to} {
+  if {![regexp "^(.*)_ASAP7_75t_($from)\$" [$master getName] -> base]} { return "" }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+proc clock_branch {inst} {
+  set buffers {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set net [$iterm getNet] }
+  }
+  while {[info exists net] && [llength [$net getITerms]] == 2 && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set buffer [$driver getInst]
+    if {![regexp {^(BUF|ICG)} [[$buffer getMaster] getName]]} break
+    lappend buffers $buffer
+    set net [[$buffer findITerm [expr {[string match ICG* [[$buffer getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    if {$net eq "NULL"} break
+  }
+  return $buffers
+}
+proc try_swap {inst twin} {
+  set master [$inst getMaster]
+  set hold [sta::worst_slack_cmd min]
+  $inst swapMaster $twin
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::eco_setup_margin || [sta::worst_slack_cmd min] < $hold} {
+    $inst swapMaster $master
+    return 0
+  }
+  return 1
+}
+set swaps 0
+set swapped {}
+for {set pass 0} {$pass < 40} {incr pass} {
+  set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin_now]
+  if {![llength $ends]} break
+  # Path objects go stale at the first swap, so each path's cells are taken by name first
+  set candidates {}
+  foreach end $ends {
+    set names {}
+    foreach point [lreverse [get_property $end points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} { lappend names [get_full_name [get_cells -of_objects $pin]] }
+    }
+    set endpoint [get_full_name [get_cells -of_objects [get_property [lindex [get_property $end points] end] pin]]]
+    lappend candidates [list $endpoint $names]
+  }
+  set changed 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint names
+    set done 0
+    foreach buffer [clock_branch [$block findInst $endpoint]] {
+      if {[dict exists $swapped $buffer] || [set twin [vt_twin [$buffer getMaster] L|R SL]] eq ""} continue
+      if {[try_swap $buffer $twin]} { dict set swapped $buffer 1; set done 1; break }
+    }
+    if {!$done} {
+      foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $swapped $inst] || [[$inst getMaster] isSequential]} continue
+        if {[set twin [vt_twin [$inst getMaster] L|SL R]] eq ""} continue
+        if {[try_swap $inst $twin]} { dict set swapped $inst 1; set done 1; break }
+      }
+    }
+    incr changed $done
+  }
+  incr swaps $changed
+  if {!$changed} break
+}
+puts $report "eco: $swaps cells swapped for hold"
+if {$swaps && ![violations "after the swaps" $hold_margin_now]} {
   close $report
   write_db $flow_dir/$result.odb
   exit
@@ -107,14 +192,15 @@ global_route -end_incremental -congestion_report_file $flow_dir/congestion_eco.r
 
 # Incremental route
 # The router can stop on a pin without an access point whose net kept its old wire (DRT-1231).
-# Those nets lose their wires as well, and the route runs again, at most three times.
+# Those nets lose their wires as well, and the route runs again, at most six times. On release-1
+# the third attempt still stopped on a new pin.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || ![llength $pins]} { error "eco: detailed route stopped: $message" }
+  if {$attempt == 6 || ![llength $pins]} { error "eco: detailed route stopped: $message" }
   foreach {line pin} $pins {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
