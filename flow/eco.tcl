@@ -140,6 +140,16 @@ if {$swaps && ![violations "after the swaps" $hold_margin_now]} {
   exit
 }
 
+# Round 2 routes nothing
+# Each incremental route of release-1 took 15 to 30 minutes and stopped on new pins without
+# access points, so round 2 keeps to the swaps and reports what they leave short of its margin.
+if {$round == 2} {
+  violations "round 2, swaps only" 0
+  close $report
+  write_db $flow_dir/$result.odb
+  exit
+}
+
 # Repair
 # Only the clock tree's buffers and gates are locked for legalisation. Moved, they rewired the
 # tree's root nets, whose double spacing against the rails the router then could not meet (200
