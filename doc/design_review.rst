@@ -182,9 +182,9 @@ Closure reading of route-5
 --------------------------
 
 Route-5 passed sign-off with thin margins and two of the project's own checks open, so its
-records, scripts, constraints and layout picture were read once more. The findings below were
-settled by run release-1, the clean ``make signoff`` of the release, unless the row names
-another run. The runs are described in runs/.
+records, scripts, constraints and layout picture were read once more. The last column names the
+run that covers each finding. Release-1 is the clean ``make signoff`` of the rebuilt tree; where
+it has not reached the check yet, its record says so. The runs are described in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,9 @@ another run. The runs are described in runs/.
        register gate is moved to its registers and cloned per region, and sized for its load.
        The delay chains on the trunk are replaced by buffers below the gates they fed, so no
        trunk net is short enough to route locally. No useful skew is needed. The before and
-       after figures are in the record of release-1.
+       after figures are in the record of release-1. The clock-slew check passes. The trunk rule
+       stays open: the global router treats a net that ends at a gate's clock pin as a leaf, and
+       the detailed router leaves M3 and M4 jogs beside via stacks (signoff/pending).
      - release-1: the trunk rule and the clock-slew check, scripts/clock_report.tcl at SS, TT
        and FF; route-6 for the tree variants.
    * - 2
@@ -247,7 +249,7 @@ another run. The runs are described in runs/.
      - The README now says what the drc check read and found: the kit's deck on a sample of the
        die's windows, the GDS against the database, and the markers of the classes that stock
        blocks also break, which the check does not judge.
-     - release-1, sign-off's drc check.
+     - route-5, sign-off's drc check as the README reports it.
    * - 7
      - serious
      - The hand-off views were timed without wires. The views stage extracted the parasitics

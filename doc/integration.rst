@@ -7,7 +7,7 @@ one per encoder pipe, which share the register ring. The ports and registers are
 Staffa-CCALF interface and the internals in the Staffa-CCALF plan.
 
 Figures below name the run that produced them. Route-5 is the last final layout with a whole
-sign-off run, and figures from its layout are replaced by the release run's before hand-off.
+sign-off run; figures from its layout are to be replaced by those of the release run.
 
 Hand-off views
 --------------
@@ -46,7 +46,7 @@ netlist and SPEF, for example in a flat timing run of the top, and not to the Li
 Committed views
 ~~~~~~~~~~~~~~~
 
-``views/`` holds the LEF abstract, the three Liberty models and the two SDC files. Each starts
+At a release, ``views/`` holds the LEF abstract, the three Liberty models and the two SDC files. Each starts
 with a header that names its generator (``flow/abstract.tcl`` for the LEF, ``flow/views.tcl`` for
 the others) and carries no date or path, so a rebuild from the same layout gives the same file.
 The LEF and SDC headers are ``#`` comments, and the Liberty header is the library's ``comment``
@@ -301,14 +301,6 @@ Open items
 ----------
 
 The sign-off items that are still open are listed, each with its figure, in ``signoff/pending``.
-On route-5 these were the clock trunk rule (30 short wires below M5 between the tree builder's
-delay buffers) and the clock slew at the correlation array's clock gates (96.0 ps at SS, 64.1 ps
-at TT against 60 ps). Both concern the clock tree, so the figures of the release run above are
-read again once it is closed.
-
-The views stage extracts the final layout and writes its SPEF, but does not read it back before
-timing. The Liberty models, and the reference registers of the SDC views, therefore come from
-timing without wire parasitics. The views stage run again on route-5's final layout with the
-SPEF read back gave an SS model whose clock-to-output differs by up to 230 ps, and SDC views that
-refer to other registers. The views must not be handed off until the views stage times on the
-extracted parasitics.
+At the release this is the clock trunk rule: a few short wires of the trunk, in front of the
+clock gates and beside via stacks, lie on M3 and M4 rather than M5 and M6. They are inside the
+block and do not touch the reserved M7 tracks or any pin, so they change nothing at the top.

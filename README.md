@@ -17,61 +17,53 @@ blue and on M5 and M6 in orange.
 RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2), core
 195.156 x 150.120 um.
 
-The signoff command gives **SIGNOFF PASS** on the final layout of run route-5 (figures below are
-from that run, at commit 4816605 with the bench and scripts of that commit): function, logic,
-timing in `func` and `shift` at SS, TT and FF, layout, DRC and LVS, the registered faults and the
-goals. Two of the project's own checks still fail and stand in signoff/pending: the clock trunk
-rule (30 short wires below M5 on the tree builder's delay-buffer nets) and the clock-slew check at
-every tree pin (the correlation array's clock gates slew at up to 96 ps at SS and 64 ps at TT).
-So `make signoff` passes with those two items open, and the block is not fully closed.
+The block is **not signed off**. The last complete sign-off run is route-5 (commit 4816605, the
+layout in the picture), which gave SIGNOFF PASS with two of the project's own checks open. The
+clock tree has since been rebuilt (doc/plan.rst, Clock structure), and release-1, a clean
+`make signoff` of the rebuilt tree, is still in its ECO stage at this commit (runs/release-1.rst).
+Its routed layout closes the clock-slew check but not the clock trunk rule, which stays open
+after three attempts (signoff/pending).
 
-Flat timing across a hierarchy does not apply: the block is one flat level.
-
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | route-5 (signoff, final layout) | release-1 (routed layout, own checks and the flow's view) |
 |---|---|---|---|
-| Sustained throughput | 4,096 cycles per CTU | 4,096 | signoff goals, route-5 |
-| Bench runs on the RTL | all pass | 11 of 11 (15 items) | signoff bench, route-5 |
-| Gate-level runs | synthesized and final netlist, random starts and all ones | 22 of 22 | signoff gatesim, route-5 |
-| Mutants | 85% of 30 and 70% of 20 more | 29 of 30 and 20 of 20 caught | signoff mutants, route-5 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage, route-5 |
-| Cell count | about 49,000 | 49,659 synthesized, 58,880 placed (45,487 logic cells) | route-5 |
-| Setup at SS, `func` | >= 0 | +6.7 ps (TT +148.6, FF +200.9) | signoff slack, route-5 (estimate through SRAMs) |
-| Hold, all corners and modes | >= 0 | +5.7 ps worst (FF) | signoff slack, route-5 |
-| Setup at SS, `shift` (200 MHz) | >= 0 | +407.6 ps | signoff slack, route-5 |
-| Port skew | 5% of the period from the mean | 46.9 of 47.6 ps | signoff clocks, route-5 |
-| Clock-pin slew, registers and SRAMs, TT | 60 ps | 41.1 ps | signoff clocks, route-5 |
-| Clock slew at every tree pin, SS / TT / FF | 60 ps | 96.0 / 64.1 / 57.0 ps | own check, route-5, **open** |
-| Starting utilization | 46% | 46.1% placed (place-2); 50.9% final with tree and repair | place-2, route-5 |
-| SLVT share | at most 32% of cells | 11.86% | own check, route-5 |
-| Scan | 16 balanced chains, flushed at 200 MHz | 16 chains of 433 to 434 flops, 0 wrong bits | own check, route-5 |
-| Four-state outputs after reset | none unknown | 0 of 438 samples | own check, route-5 |
-| Reserved M7 tracks | no block wire on them | 0 of 2,293 M7 shapes | own check, route-5 |
-| Clock trunk on M5 and M6 | no trunk wire below M5 | 30 wires, 86 um of 1,441 um | own check, route-5, **open** |
-| Padding | every padded cell legal with one site each side | 13,373 cells, 0 violations | own check, route-5 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC beyond stock classes, LVS pass | signoff, route-5 |
-| Power | reported | 49.6 mW at TT on the workload, 34.3 mW of it SRAMs (estimate) | signoff power, route-5 |
-| Static IR drop | 2% per rail | 0.70% VDD, 0.50% VSS (estimate) | signoff ir, route-5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | route-5 |
+| Setup at SS, `func` | >= 0 | +6.7 ps | +14.3 ps |
+| Hold, all corners and modes | >= 0 | +5.7 ps (FF) | -0.9 ps before the ECO |
+| Setup at SS, `shift` | >= 0 | +407.6 ps | not yet measured by sign-off |
+| Port skew | 47.6 ps from the mean | 46.9 ps | not yet measured by sign-off |
+| Clock slew at every tree pin, SS / TT / FF | 60 ps | 96.0 / 64.1 / 57.0 ps | 55.7 / 48.7 / 49.1 ps |
+| Clock trunk on M5 and M6 | no trunk wire below M5 | 30 wires, 86 um | 30 wires, 143 um, **open** |
+| Reserved M7 tracks | no block wire on them | 0 | 0 |
+| Padding | every padded cell legal | 0 violations | 0 violations |
+| Hold buffers of the tree stage | | 6,590 | 1,278 |
+| SLVT share | at most 32% | 11.86% | 12.1% (routed) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not yet run |
 
-Figures that rest on the SRAMs' typical-only timing view are estimates: timing of paths through
-the SRAMs, power and IR drop.
+Function, coverage, mutants, DRC, LVS, power and IR drop were last judged on route-5; their
+figures are in runs/route-5.rst and runs/signoff.csv. Figures that rest on the SRAMs'
+typical-only timing view are estimates: timing of paths through the SRAMs, power and IR drop.
+
+What the drc and lvs checks read on route-5: the GDS written by the final stage, with each SRAM
+as an empty cell taken as its LEF pins (the kit has no SRAM layout). The drc check first compares
+the GDS with the database (no wire, via, pin or cell missing or different), then runs the kit's
+deck of 258 rules on 64 of the die's 320 windows. It found 21,090 markers in 15 rules that the
+kit's stock blocks also break (GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2,
+M1.S.6, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2),
+which it counts but does not judge, and no marker in any other rule. The kit has no LVS deck, so
+the lvs check traces the GDS's metal and vias to the cells' pins and checks for shorts, opens,
+unlabelled ports, n-wells without a tap and drawings over the cells; no device is extracted.
 
 ## Known weaknesses and unchecked items
 
-- The clock-slew check fails at SS and TT (signoff/pending). The correlation array's ICGx1 gates
-  sit by their enable logic, far from the first buffer of their trees. ICGx4 gates fixed the slew
-  in route-3 but moved their trees 15 to 30 ps earlier and broke the port skew; a buffer halfway
-  along each gate's output net was started as an ECO and not finished.
-- The clock trunk rule fails (signoff/pending). The tree builder's latency-balancing delay buffers
-  sit a few microns apart, and the router joins them on M2 to M4.
-- The tree builder balances the gated branches poorly against the free ones, whose leaves arrive
-  about 100 ps later at SS. The ECO moves the clock pins of the correlation array's two phase
-  selects up their free branch (useful skew) to meet setup, and the tree stage adds 6,590 hold
-  buffers, about 11% of the cells.
-- Hold (+5.7 ps) and the port skew (46.9 of 47.6 ps) have little margin.
-- The ECO rounds of route-5 ran in a scratch build folder and were installed under the stage's
-  content hash; a fresh `make signoff` rebuilds them but has not been run from a clean checkout
-  since.
+- The clock trunk rule is open (signoff/pending). The global router keeps a clock net on M5
+  and M6 only when none of its loads is a register clock pin, and a clock gate's CLK counts as
+  one, so the nets that end at the gates route partly on M3 and M4; the detailed router adds short
+  M3 and M4 jogs beside the via stacks. Three attempts missed (runs/route-6.rst, release-1).
+- The incremental detailed route of an ECO stops on flop pins without access points (DRT-1231)
+  and takes 15 to 30 minutes a try, so the ECO mends hold by threshold-voltage swaps first and
+  its second round routes nothing.
+- The flow picks one register as the port budgets' reference for both corners, where sign-off
+  picks one at each corner, so the flow's hold on the input ports can differ from sign-off's by a
+  few picoseconds.
 - One mutant of signoff's draw survives: the reset value of the Cr slot-free flag in the
   statistics queue stuck at 1. It changes no port, because the flag is reloaded on the first edge
   after the reset ends, before any block can end. A throwaway trace of every output over all
@@ -83,9 +75,9 @@ the SRAMs, power and IR drop.
   says so, and the configured bit shows it). The bench's reset sweep sees it at 35 of 84 offsets.
 - After a framing error that discards the CTU to the left, column -1 of the next CTU is undefined,
   and the bench compares only the headers of such records. No run produces the case.
-- The flow times `scan_en` as a free input with a five-period bound, while sign-off's `func` mode
-  holds it at 0, so the flow's own slack figures differ from sign-off's.
-- The flow has no metal fill: the kit's flow defines none for ASAP7, and the signoff DRC passed
+- The pins of a bus are not in bit order along the edge (doc/pins.rst), since the pin placer did
+  not keep it; the frozen pins were left as they are.
+- The flow has no metal fill: the kit's flow defines none for ASAP7, and the drc check passed
   without it.
 - Every stage hashes the whole settings file, so a change to any setting reruns synthesis and
   everything after it.
@@ -100,18 +92,34 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/ccalf_stats.toml --only lock,design,bench,coverage,mutants`, the unit benches,
-the four-state check, the flow through placement with its placed-design and floorplan checks, and
-`signoff run --early` on the placed database.
+It runs `signoff run signoff/ccalf_stats.toml --only lock,design,bench,coverage,mutants`, the unit
+benches, the four-state check, the flow through placement with its placed-design and floorplan
+checks, and `signoff run --early` on the placed database.
 
-`make` builds the whole flow to GDS and the hand-off views under `build/flow/views/` (LEF
-abstract, Liberty for SS, TT and FF, netlist, SPEF, SDC of each mode; the GDS is
-`build/flow/final.gds`). `make signoff` does the same from a clean checkout and then runs the
-signoff command and the project's own checks (`flow/signoff.sh`); it fails on any failure that
-signoff/pending does not list. It takes about three hours on 8 threads, and
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Other targets: `make place`, `make early`,
-`make picture` (placed design), `make picture-final` (routed design). doc/integration.rst is for
-the chip integrator.
+| Target | Builds |
+|---|---|
+| `make` or `make views` | the flow to the final layout and every hand-off view |
+| `make signoff` | the same, then the signoff command and the project's own checks (`flow/signoff.sh`); fails on any failure that signoff/pending does not list; about three hours on 8 threads; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make publish-views` | copies the LEF, Liberty and SDC views into `views/` and renews doc/pins.rst |
+| `make place`, `make early` | the flow through placement, and `signoff run --early` on it |
+| `make picture`, `make picture-final` | pictures of the placed and of the final layout |
+
+Hand-off views, with the stage that builds each:
+
+| View | Path | Stage |
+|---|---|---|
+| Routed database | `build/flow/final.odb` | `final` |
+| GDS | `build/flow/final.gds` | `final` |
+| Netlist | `build/flow/views/ccalf_stats.v` | `views` (flow/abstract.tcl) |
+| SPEF, SS / TT / FF | `build/flow/views/ccalf_stats_{SS,TT,FF}.spef` | `views` (flow/views.tcl) |
+| Liberty, SS / TT / FF | `build/flow/views/ccalf_stats_{SS,TT,FF}.lib`, published to `views/` | `views` (flow/views.tcl) |
+| LEF abstract | `build/flow/views/ccalf_stats.lef`, published to `views/` | `views` (flow/abstract.tcl) |
+| SDC, `func` and `shift` | `build/flow/views/ccalf_stats_{func,shift}.sdc`, published to `views/` | `views` (flow/views.tcl) |
+| Rule reports | `build/signoff/rules.rpt` | `signoff` (scripts/check_rules.tcl) |
+
+`views/` is filled from a signed-off build by `make publish-views` and committed with it; sign-off
+then holds each committed view equal to the one just built (no view is committed yet).
+doc/integration.rst is for the chip integrator.
 
 ## Layout of the repository
 
@@ -124,5 +132,5 @@ the chip integrator.
 | `flow/` | one Tcl script per stage, settings by stage |
 | `scripts/` | the project's own checks and helpers of the flow |
 | `signoff/` | sign-off configuration with the specification's locked limits, pending items |
-| `doc/` | plan (specification), interface, integration notes, design review |
+| `doc/` | plan (specification), interface, integration notes with the pin table, design review |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
