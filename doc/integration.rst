@@ -6,8 +6,8 @@ inside. It routes on M1 to M7 and leaves M8 and M9 to the top. The SoC carries t
 one per encoder pipe, which share the register ring. The ports and registers are specified in the
 Staffa-CCALF interface and the internals in the Staffa-CCALF plan.
 
-Figures below name the run that produced them. Route-5 is the last final layout with a whole
-sign-off run; figures from its layout are to be replaced by those of the release run.
+Figures below name the run that produced them. Release-1 is the final layout of the release;
+figures that still name route-5 describe the earlier layout and are marked so.
 
 Hand-off views
 --------------
@@ -46,7 +46,7 @@ netlist and SPEF, for example in a flat timing run of the top, and not to the Li
 Committed views
 ~~~~~~~~~~~~~~~
 
-At a release, ``views/`` holds the LEF abstract, the three Liberty models and the two SDC files. Each starts
+``views/`` holds the LEF abstract, the three Liberty models and the two SDC files. Each starts
 with a header that names its generator (``flow/abstract.tcl`` for the LEF, ``flow/views.tcl`` for
 the others) and carries no date or path, so a rebuild from the same layout gives the same file.
 The LEF and SDC headers are ``#`` comments, and the Liberty header is the library's ``comment``
@@ -110,8 +110,8 @@ belongs to the top, for signal and power alike, across the whole block. The abst
 only over the free tracks of groups without a strap, from 0.048 um beside each reserved track.
 A top wire on a reserved track must therefore have the minimum width of 0.032 um, or it breaks the
 M7 spacing to the block's wires beside it. M8 and M9 belong to the top, and the abstract blocks
-neither. The project's rule check found no block wire on a reserved track in route-5 (0 of
-2,293 M7 shapes).
+neither. The project's rule check found no block wire on a reserved track in release-1 (0 of
+2,274 M7 shapes).
 
 M8 straps of the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -149,17 +149,16 @@ an edge at the pin and builds nothing inside the block. The insertion delay belo
 arrival of the clock at its registers (the SRAM clock pins left out), measured from the pin.
 Every figure of this section depends on the clock tree, which differs between layouts.
 
-**Figures of the release run.** Values marked * are route-5's (sign-off clock and slack checks on
-its final layout) and must be replaced by the release run's.
+Figures of release-1, from the signoff command's clocks and slack checks in ``func``:
 
 ==================================================== ========== ========== ==========
 Figure                                               SS         TT         FF
 ==================================================== ========== ========== ==========
-``clk`` insertion delay                              365 ps *   269 ps *   215 ps *
-``ring_clk`` insertion delay                         387 ps *   286 ps *   226 ps *
-``clk`` port registers, furthest from the mean       46.9 ps *  38.0 ps *  32.9 ps *
-``ring_clk`` port registers, furthest from the mean  11.4 ps *  7.6 ps *   5.8 ps *
-Worst hold slack (input ``luma_data[9]``)            17.3 ps *  10.4 ps *  5.7 ps *
+``clk`` insertion delay                              305 ps     227 ps     183 ps
+``ring_clk`` insertion delay                         323 ps     239 ps     190 ps
+``clk`` port registers, furthest from the mean       18.6 ps    15.5 ps    13.7 ps
+``ring_clk`` port registers, furthest from the mean  11.3 ps    7.6 ps     5.8 ps
+Worst hold slack inside the block                    14.7 ps    7.3 ps     4.2 ps
 ==================================================== ========== ========== ==========
 
 The specification's limit for the port registers is 5% of the period from the mean, which in

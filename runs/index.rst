@@ -17,16 +17,15 @@ route-3    961444e               final       +2.2     0        -4.6      0      
 route-4    961444e, no resizing  final       +6.2     0        -5.6      0        0   58,209, 7,846 um2
 route-5    4816605               final       +6.7     0        +5.7      0        0   58,880, 7,895 um2
 route-6    tree variants, e1-e6  routed (e1) +4.8     n/a      -5.9      0        0   54,966 routed (e1)
-release-1  806c7c4, 726fcc8      ECO         +14.3    0        -0.9      0        0   55,723, 7,822 um2
+release-1  806c7c4 to 8191ff3     final       +14.3    0        +3.5      0        0   55,959, 7,718 um2
 ========== ===================== =========== ======== ======== ========= ======== === ========================
 
 Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
 `route-2 <route-2.rst>`_, `route-3 <route-3.rst>`_,
 `route-4 <route-4.rst>`_, `route-5 <route-5.rst>`_ (SIGNOFF PASS), `route-6 <route-6.rst>`_,
-`release-1 <release-1.rst>`_.
+`release-1 <release-1.rst>`_ (SIGNOFF PASS, trunk rule open).
 
-Route-6's and release-1's timing is the flow's own view of both modes on extracted parasitics
-of the routed layout, before the ECO; release-1's area counts the SRAM-free core cells with the
-design area report. Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
+Route-6's timing is the flow's own view of both modes on extracted parasitics of e1's routed
+layout; release-1's is the signoff command's (SIGNOFF PASS). Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
 at the fast corner), before its ECO stopped. Route-2's and later runs' are the signoff command's, on the final
 layout, worst over the corners for hold.

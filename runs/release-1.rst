@@ -57,6 +57,74 @@ The swaps took the worst hold only from -0.9 to 0.0 ps: the short paths into the
 are RVT already, and the SRAM's own clock branch gave about a picosecond. The round then went
 on with eight hold buffers and the incremental route.
 
-The ECO, the final stage, the views and sign-off had not finished when this record was written.
-Commit 71fc3eb, pulled into the run's checkout while its first ECO round was routing, makes the
-second round keep to the swaps; the first round's code is the same at both commits.
+The second run of the first ECO round stopped on the same pins in the same order, so it was
+stopped after two tries, and commit 8191ff3 made both rounds keep to the swaps unless
+``ECO_ROUTE=1``. ``make signoff`` went on in the same folder at that commit::
+
+    eco: 6 cells swapped for hold
+    eco round 1, swaps only: setup 14.3 ps, hold 0.0 ps, 0 slew and capacitance violations
+    eco round 2, swaps only: setup 14.3 ps, hold 0.0 ps, 0 slew and capacitance violations
+
+The ECO, final stage and views took seven minutes, the signoff command 15, the own checks 7.
+
+Sign-off
+--------
+
+Lines from the reports::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  faults       10 of 10 items passed
+    SIGNOFF PASS ccalf_stats: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    rule tracks: 2274 M7 shapes (signal 54, supply 2146, pin 74), reserved tracks every 0.192 um from 0.016 um, 0 on a reserved track
+    rule trunk: 32 trunk nets to 47 gate pins, wire per layer in um: M2 5.7, M3 40.7, M4 96.4, M5 523.3, M6 505.3, M7 0.2
+    rule trunk: 30 wires below M5 away from the nets' pins
+    rule padding: 13392 padded cells, 0 not legally placed, 0 neighbours within one site
+
+Sign-off read +3.5 ps of hold where the flow read 0.0 ps, and the luma inputs, worst on route-5,
+are no longer among the worst paths: the flow now picks its port budgets' reference register on
+the parasitics, as sign-off does. The worst hold is the commit handshake's crossing into the ring
+domain in ``shift`` at FF, and the worst setup a candidate lane's record register at SS.
+
+The project's own checks on the final layout::
+
+    rules: FAIL 30 violations in build/flow/final.odb
+    chains: 6938 of 6938 scan flops
+    scan flush: PASS
+    four-state: 438 samples of 6 control outputs after reset, 0 unknown
+    slvt: 55959 cells in build/flow/final.odb, LVT 11930, RVT 37294, SLVT 6735 (12.04%, limit 32%)
+    utilization: 50.31% of a 29296.8 um2 core (55959 cells 7717.8 um2, 10 SRAMs 7022.4 um2), allowed 45.5% to 52.0%
+    clock slew func SS: 8812 pins on 786 clock nets, worst 55.7 ps, 0 over 60 ps
+    clock slew func TT: 8812 pins on 786 clock nets, worst 48.7 ps, 0 over 60 ps
+    clock slew func FF: 8812 pins on 786 clock nets, worst 49.1 ps, 0 over 60 ps
+    make signoff: passed, pending: check_rules
+
+Every own check passed except the trunk rule, which signoff/pending lists.
+
+Before and after
+----------------
+
+The clock figures at SS, TT and FF are from scripts/clock_report.tcl on each final layout and its
+SPEF view (func mode), the rest from the signoff command and the rule report.
+
+=================================================== ====================== ======================
+Figure                                              route-5                release-1
+=================================================== ====================== ======================
+Mean insertion delay of ``clk``, SS / FF            364.7 / 214.7 ps       305.3 / 183.1 ps
+Latest register, SS / FF                            413.2 / 248.9 ps       352.8 / 205.0 ps
+Port registers around the mean, SS                  -6.8 to +37.9 ps       +1.4 to +18.6 ps
+Port skew (signoff, worst corner)                   46.9 ps                18.6 ps
+Hold buffers in the final netlist                   8,056                  5,079
+Cells driving clock nets                            600                    737
+Clock power (signoff, TT, workload)                 3.15 mW                3.34 mW
+Worst tree-pin slew, SS / TT / FF                   96.0 / 64.1 / 57.0 ps  55.7 / 48.7 / 49.1 ps
+Trunk wire below M5                                 86 um, 30 wires        142.8 um, 30 wires
+Setup at SS / worst hold (signoff)                  +6.7 / +5.7 ps         +14.3 / +3.5 ps
+Placed cells                                        58,880                 55,959
+=================================================== ====================== ======================
+
+The rebuilt tree arrives 60 ps earlier at SS and 32 ps at FF, and the port registers sit within
+a third of the limit. The trunk rule is as far from passing as before: taking the delay chains
+off the trunk removed the short nets between them, but the nets that end at the gates and the
+detailed router's jogs remain (runs/route-6.rst). Clock power rose by 0.2 mW with the gate
+copies and the buffers below the gates.

@@ -1,15 +1,15 @@
 name,figure,value
 ccalf_stats,bench_ctu_cycles,4096
-ccalf_stats,cell_area_um2,7894.63
+ccalf_stats,cell_area_um2,7717.81
 ccalf_stats,core_area_um2,29296.8
 ccalf_stats,die_area_um2,30807.1
 ccalf_stats,excepted_endpoints,322
 ccalf_stats,exceptions,9
-ccalf_stats,hold_slack_ns,0.005655
+ccalf_stats,hold_slack_ns,0.003531
 ccalf_stats,max_delays_ns,0.952
 ccalf_stats,period_ns,0.952
-ccalf_stats,power_mw,49.6261
-ccalf_stats,setup_slack_ns,0.006662
+ccalf_stats,power_mw,49.55
+ccalf_stats,setup_slack_ns,0.014255
 ccalf_stats,synth_cells,49659
-ccalf_stats,timed_endpoints,35965
-ccalf_stats,wire_length_um,332208
+ccalf_stats,timed_endpoints,36025
+ccalf_stats,wire_length_um,328392

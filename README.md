@@ -8,49 +8,59 @@ filter against filter-off, and sends one record per block to the statistics DMA.
 
 ![Final layout](runs/final.png)
 
-The picture is the final layout of run route-5 (`make picture-final`): eight luma SRAMs in two
+The picture is the final layout of run release-1 (`make picture-final`): eight luma SRAMs in two
 rows in the west half, the two record SRAMs in the east corners, signal routing on M2 to M4 in
 blue and on M5 and M6 in orange.
 
-## Status
+## Targets and results
 
 RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2), core
 195.156 x 150.120 um.
 
-The block is **not signed off**. The last complete sign-off run is route-5 (commit 4816605, the
-layout in the picture), which gave SIGNOFF PASS with two of the project's own checks open. The
-clock tree has since been rebuilt (doc/plan.rst, Clock structure), and release-1, a clean
-`make signoff` of the rebuilt tree, is still in its ECO stage at this commit (runs/release-1.rst).
-Its routed layout closes the clock-slew check but not the clock trunk rule, which stays open
-after three attempts (signoff/pending).
+All figures are from run release-1 (runs/release-1.rst): `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone with an empty build folder, started at commit 806c7c4 and, after its first ECO
+stage stopped, continued in the same folder at commit 8191ff3, which changed only the ECO script,
+so every earlier stage was current. The signoff command gave **SIGNOFF PASS** (28 checks), but
+the project's clock trunk rule fails, so the block is **not fully signed off**.
 
-| Target | Limit | route-5 (signoff, final layout) | release-1 (routed layout, own checks and the flow's view) |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup at SS, `func` | >= 0 | +6.7 ps | +14.3 ps |
-| Hold, all corners and modes | >= 0 | +5.7 ps (FF) | -0.9 ps before the ECO |
-| Setup at SS, `shift` | >= 0 | +407.6 ps | not yet measured by sign-off |
-| Port skew | 47.6 ps from the mean | 46.9 ps | not yet measured by sign-off |
-| Clock slew at every tree pin, SS / TT / FF | 60 ps | 96.0 / 64.1 / 57.0 ps | 55.7 / 48.7 / 49.1 ps |
-| Clock trunk on M5 and M6 | no trunk wire below M5 | 30 wires, 86 um | 30 wires, 143 um, **open** |
-| Reserved M7 tracks | no block wire on them | 0 | 0 |
-| Padding | every padded cell legal | 0 violations | 0 violations |
-| Hold buffers of the tree stage | | 6,590 | 1,278 |
-| SLVT share | at most 32% | 11.86% | 12.1% (routed) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | not yet run |
+| Sustained throughput | 4,096 cycles per CTU | 4,096 | signoff goals |
+| Bench runs on the RTL | all pass | 15 of 15 items | signoff bench |
+| Gate-level runs | synthesized and final netlist | 22 of 22 | signoff gatesim |
+| Mutants | 85% of 30 and 70% of 20 more | 96.7% and 100% caught | signoff mutants |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage |
+| Cell count | about 49,000 | 49,659 synthesized, 55,959 placed (45,487 logic cells) | signoff size |
+| Setup at SS, `func` | >= 0 | +14.3 ps (TT +127.4, FF +186.9) | signoff slack (estimate through SRAMs) |
+| Hold, all corners and modes | >= 0 | +3.5 ps worst (FF, `shift`, commit handshake crossing) | signoff slack |
+| Setup at SS, `shift` (200 MHz) | >= 0 | +484.1 ps | signoff slack |
+| Port skew | 5% of the period from the mean | 18.6 of 47.6 ps (SS) | signoff clocks |
+| Clock-pin slew, registers and SRAMs, TT | 60 ps | 39.1 ps | signoff clocks |
+| Clock slew at every tree pin, SS / TT / FF | 60 ps | 55.7 / 48.7 / 49.1 ps | own check |
+| Utilization of the frozen core | 46% at the start | 50.3% final with tree and repair | own check |
+| SLVT share | at most 32% of cells | 12.04% | own check |
+| Scan | 16 chains flushed at 200 MHz | 6,938 of 6,938 flops, pass | own check |
+| Four-state outputs after reset | none unknown | 0 of 438 samples | own check |
+| Reserved M7 tracks | no block wire on them | 0 of 2,274 M7 shapes | own check |
+| Clock trunk on M5 and M6 | no trunk wire below M5 | 30 wires, 142.8 um of 1,171 um, **open** | own check |
+| Padding | every padded cell legal with one site each side | 13,392 cells, 0 violations | own check |
+| Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass (below) | signoff routing, drc, lvs |
+| Power | reported | 49.5 mW at TT on the workload, clock 3.3 mW (estimate) | signoff power |
+| Static IR drop | 2% per rail | 0.70% (estimate) | signoff ir |
+| Registered faults of the own checks | each caught | 10 of 10 | signoff faults |
 
-Function, coverage, mutants, DRC, LVS, power and IR drop were last judged on route-5; their
-figures are in runs/route-5.rst and runs/signoff.csv. Figures that rest on the SRAMs'
-typical-only timing view are estimates: timing of paths through the SRAMs, power and IR drop.
+Figures that rest on the SRAMs' typical-only timing view are estimates: timing of paths through
+the SRAMs, power and IR drop.
 
-What the drc and lvs checks read on route-5: the GDS written by the final stage, with each SRAM
-as an empty cell taken as its LEF pins (the kit has no SRAM layout). The drc check first compares
-the GDS with the database (no wire, via, pin or cell missing or different), then runs the kit's
-deck of 258 rules on 64 of the die's 320 windows. It found 21,090 markers in 15 rules that the
-kit's stock blocks also break (GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2,
-M1.S.6, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2),
-which it counts but does not judge, and no marker in any other rule. The kit has no LVS deck, so
-the lvs check traces the GDS's metal and vias to the cells' pins and checks for shorts, opens,
-unlabelled ports, n-wells without a tap and drawings over the cells; no device is extracted.
+What the drc and lvs checks read: the GDS written by the final stage, with each SRAM as an empty
+cell taken as its LEF pins (the kit has no SRAM layout). The drc check first compares the GDS
+with the database (no wire, via, pin or cell missing or different), then runs the kit's deck of
+258 rules on 64 of the die's 320 windows. It found 21,107 markers in 14 rules that the kit's
+stock blocks also break (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M1.S.6, M4.S.3,
+M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2), which it counts
+but does not judge, and no marker in any other rule. The kit has no LVS deck, so the lvs check
+traces the GDS's metal and vias to the cells' pins and checks for shorts, opens, unlabelled
+ports, n-wells without a tap and drawings over the cells; no device is extracted.
 
 ## Known weaknesses and unchecked items
 
@@ -58,9 +68,10 @@ unlabelled ports, n-wells without a tap and drawings over the cells; no device i
   and M6 only when none of its loads is a register clock pin, and a clock gate's CLK counts as
   one, so the nets that end at the gates route partly on M3 and M4; the detailed router adds short
   M3 and M4 jogs beside the via stacks. Three attempts missed (runs/route-6.rst, release-1).
-- The incremental detailed route of an ECO stops on flop pins without access points (DRT-1231)
-  and takes 15 to 30 minutes a try, so the ECO mends hold by threshold-voltage swaps first and
-  its second round routes nothing.
+- The incremental detailed route of an ECO stopped on flop pins without access points (DRT-1231)
+  and took 15 to 30 minutes a try, so the ECO now mends hold by threshold-voltage swaps alone and
+  routes nothing unless `ECO_ROUTE=1`. On release-1 the swaps left -0.9 ps at 0.0 ps in the flow's
+  view, and sign-off read +3.5 ps; the hold margin is thin.
 - The flow picks one register as the port budgets' reference for both corners, where sign-off
   picks one at each corner, so the flow's hold on the input ports can differ from sign-off's by a
   few picoseconds.
@@ -112,13 +123,13 @@ Hand-off views, with the stage that builds each:
 | GDS | `build/flow/final.gds` | `final` |
 | Netlist | `build/flow/views/ccalf_stats.v` | `views` (flow/abstract.tcl) |
 | SPEF, SS / TT / FF | `build/flow/views/ccalf_stats_{SS,TT,FF}.spef` | `views` (flow/views.tcl) |
-| Liberty, SS / TT / FF | `build/flow/views/ccalf_stats_{SS,TT,FF}.lib`, published to `views/` | `views` (flow/views.tcl) |
-| LEF abstract | `build/flow/views/ccalf_stats.lef`, published to `views/` | `views` (flow/abstract.tcl) |
-| SDC, `func` and `shift` | `build/flow/views/ccalf_stats_{func,shift}.sdc`, published to `views/` | `views` (flow/views.tcl) |
-| Rule reports | `build/signoff/rules.rpt` | `signoff` (scripts/check_rules.tcl) |
+| Liberty, SS / TT / FF | `build/flow/views/ccalf_stats_{SS,TT,FF}.lib`, committed in `views/` | `views` (flow/views.tcl) |
+| LEF abstract | `build/flow/views/ccalf_stats.lef`, committed in `views/` | `views` (flow/abstract.tcl) |
+| SDC, `func` and `shift` | `build/flow/views/ccalf_stats_{func,shift}.sdc`, committed in `views/` | `views` (flow/views.tcl) |
+| Rule reports | `build/signoff/rules.rpt`, excerpt in runs/release-1.rst | `signoff` (scripts/check_rules.tcl) |
 
-`views/` is filled from a signed-off build by `make publish-views` and committed with it; sign-off
-then holds each committed view equal to the one just built (no view is committed yet).
+`views/` holds the views of release-1, copied by `make publish-views`; sign-off holds each
+committed view equal to the one just built.
 doc/integration.rst is for the chip integrator.
 
 ## Layout of the repository
@@ -132,5 +143,6 @@ doc/integration.rst is for the chip integrator.
 | `flow/` | one Tcl script per stage, settings by stage |
 | `scripts/` | the project's own checks and helpers of the flow |
 | `signoff/` | sign-off configuration with the specification's locked limits, pending items |
+| `views/` | the committed LEF abstract, Liberty models and SDC of release-1 |
 | `doc/` | plan (specification), interface, integration notes with the pin table, design review |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
