@@ -142,9 +142,10 @@ if {$swaps && ![violations "after the swaps" $hold_margin_now]} {
 
 # Rounds that route nothing
 # Each incremental route of release-1 took 15 to 30 minutes and stopped on new flop pins without
-# access points (DRT-1231), three times in each of two runs, on the same pins in the same order. So
-# by default a round keeps to the swaps and reports what they leave short of its margin, and
-# sign-off judges the result. ECO_ROUTE=1 lets round 1 add buffers and route incrementally.
+# access points (DRT-1231): three times in the first run, and on the same pins in the same order
+# in the second until it was stopped. So by default a round keeps to the swaps and reports what
+# they leave short of its margin, and sign-off judges the result. ECO_ROUTE=1 lets round 1 add
+# buffers and route incrementally.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 0}]
 if {$round == 2 || !$eco_route} {
   violations "round $round, swaps only" 0

@@ -128,3 +128,17 @@ a third of the limit. The trunk rule is as far from passing as before: taking th
 off the trunk removed the short nets between them, but the nets that end at the gates and the
 detailed router's jogs remain (runs/route-6.rst). Clock power rose by 0.2 mW with the gate
 copies and the buffers below the gates.
+
+Release run
+-----------
+
+After the views were committed and named under ``[[rebuilt]]`` (commit 91a4ed2), the release bars
+were run on the same build::
+
+    signoff run signoff/ccalf_stats.toml --release --out build/signoff/release -j 12
+    PASS  rebuilt      6 of 6 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ccalf_stats: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The release bars do not read the project's own checks, so the trunk rule stays open beside this
+verdict (signoff/pending).

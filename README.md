@@ -62,6 +62,33 @@ but does not judge, and no marker in any other rule. The kit has no LVS deck, so
 traces the GDS's metal and vias to the cells' pins and checks for shorts, opens, unlabelled
 ports, n-wells without a tap and drawings over the cells; no device is extracted.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layout is release-1's. It differs from commit
+8191ff3, at which release-1 finished, in views, records, documents, the sign-off configuration
+and one corrected comment in flow/eco.tcl; because the stages hash their scripts' contents, `make`
+at the release commit runs the two ECO stages and those after them again, while every earlier
+stage input is the same. On that build and the release commit,
+`signoff run signoff/ccalf_stats.toml --release` gave **SIGNOFF PASS** with 30 checks passed
+(rebuilt and record among them; not applicable: lock, frozen, antenna, levels).
+
+Signed off by the signoff command: function, coverage and mutants, equivalence, crossings, timing
+in `func` and `shift` at SS, TT and FF with port budgets, skew and slew, electrical limits,
+placement, routing, power grid, IR drop, DRC and LVS as described above, the committed views and
+the registered faults. The project's own checks pass for the reserved M7 tracks, padding, clock
+slew at every tree pin, scan flush, four-state outputs, SLVT share and utilization.
+
+Open, so the block is not fully signed off:
+
+- signoff/pending, `check_rules`: 30 clock trunk wires below M5 (M2 5.7 um, M3 40.7 um, M4
+  96.4 um against 1,029 um on M5 and M6). The global router keeps a clock net on M5 and M6 only
+  when none of its loads is a register clock pin, and a clock gate's CLK counts as one, so the
+  nets that end at the gates route partly on M3 and M4; the detailed router adds short M3 and M4
+  jogs beside the via stacks. Three attempts missed (route-5 with the router's clock layers,
+  release-1 with the delay chains taken off the trunk, route-6 e6 with a buffer in front of
+  every gate).
+- tb/pending: none.
+
 ## Known weaknesses and unchecked items
 
 - The clock trunk rule is open (signoff/pending). The global router keeps a clock net on M5
