@@ -68,8 +68,8 @@ Release 1.0 is the commit tagged `v1.0`. Its layout is release-1's. It differs f
 8191ff3, at which release-1 finished, in views, records, documents, the sign-off configuration
 and one corrected comment in flow/eco.tcl; because the stages hash their scripts' contents, `make`
 at the release commit runs the two ECO stages and those after them again, while every earlier
-stage input is the same. On that build and the release commit,
-`signoff run signoff/ccalf_stats.toml --release` gave **SIGNOFF PASS** with 30 checks passed
+stage input is the same. On that build, at commit 91a4ed2, which holds the same views and
+sign-off configuration, `signoff run signoff/ccalf_stats.toml --release` gave **SIGNOFF PASS** with 30 checks passed
 (rebuilt and record among them; not applicable: lock, frozen, antenna, levels).
 
 Signed off by the signoff command: function, coverage and mutants, equivalence, crossings, timing
