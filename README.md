@@ -62,6 +62,8 @@ but does not judge, and no marker in any other rule. The kit has no LVS deck, so
 traces the GDS's metal and vias to the cells' pins and checks for shorts, opens, unlabelled
 ports, n-wells without a tap and drawings over the cells; no device is extracted.
 
+Flat timing across a hierarchy does not apply: the block is one flat level.
+
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its layout is release-1's. It differs from commit
