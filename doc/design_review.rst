@@ -265,3 +265,45 @@ it has not reached the check yet, its record says so. The runs are described in 
        added hold buffers that cost 300 ps of setup on ``stats_ready``.
      - The timing set-up moves the command scene to the mode before each read.
      - route-6, release-1.
+
+Clean build of release 1.0
+--------------------------
+
+A ``make signoff`` of release 1.0 from a fresh clone with an empty build folder reached the same
+layout in every main figure but failed the rebuilt check, and two builds were compared stage by
+stage to find why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 32 20
+
+   * - No.
+     - Severity
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - 9
+     - serious
+     - The SDC views of a clean build differed from the committed ones in every port line. The
+       port budgets name the register nearest the mean clock arrival as ``-reference_pin``, and
+       two registers a fraction of a picosecond apart traded that place between the builds
+       (``g_lane[11].u_lane.accumulator_one[11]`` and ``g_lane[14].u_lane.accumulator_one[8]``).
+     - The views stage names its own reference: the first register by name within 1 ps of the
+       mean, or the nearest one where none is that close (Staffa-CCALF plan, Modes). On release-1
+       and on a second clean build it picked ``u_cand_dist.stage_last[3]_reg`` in both modes,
+       0.85 and 0.83 ps from the mean, 0.15 ps from the edge of the band, and the four SDC views
+       were equal.
+     - repro-1 (runs/repro-1.rst); release-2, sign-off's rebuilt check.
+   * - 10
+     - moderate
+     - Two clean builds at 8 threads were not exact repeats (wire length and hold differed in the
+       last digits).
+     - Found, not pinned. Synthesis, floorplan, power grid, placement and the clock tree gave
+       identical checkpoints, and the routing stage's log is identical up to detailed routing.
+       The detailed router's first iteration then counted 15,859 and 15,857 violations, and 421
+       of 56,464 nets end with other wires; every instance and place stays the same, and so did
+       the ECO stages' six threshold-voltage swaps. The router does not repeat exactly on 8
+       threads. A single-threaded route would take several hours (not run), so the flow keeps 8
+       threads, and the views no longer depend on sub-picosecond differences.
+     - repro-1 (runs/repro-1.rst).
+

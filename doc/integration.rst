@@ -39,9 +39,10 @@ each model would get the slow clock-to-output and hide hold at the top. The mode
 functional SDC without its driving cell, so the top counts its own driver once. Their arcs are
 referred to the block's clock pins, so they already contain the clock tree.
 
-The SDC views keep the block's port budgets against the register whose clock arrival lies nearest
-the mean (``-reference_pin`` on an internal clock pin). They therefore apply to the block's own
-netlist and SPEF, for example in a flat timing run of the top, and not to the Liberty models.
+The SDC views keep the block's port budgets against one register's clock pin
+(``-reference_pin`` on an internal clock pin), the first by name whose arrival lies within 1 ps of
+the mean (Staffa-CCALF plan, Modes). They therefore apply to the block's own netlist and SPEF,
+for example in a flat timing run of the top, and not to the Liberty models.
 
 Committed views
 ~~~~~~~~~~~~~~~

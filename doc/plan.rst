@@ -313,6 +313,20 @@ domain's tail is timed. Because ``scan_en`` is free, shift, capture and the scan
 all timed at 200 MHz. The chain that ends in the ring domain has its ``scan_out`` timed on
 ``ring_clk``.
 
+Both SDCs count the port budgets from the mean clock arrival at the registers. When read on a
+built tree, the sign-off helper turns that into a ``-reference_pin`` on the register nearest the
+mean. That register is not a property of the design: two registers whose arrivals differ by a
+fraction of a picosecond can trade places between two builds, and the SDC views written from the
+final layout then differ in every port line. The views therefore name their own reference. It is
+the first register by name whose arrival lies within 1 ps of the mean at the corner of the view,
+or, for a clock with no register that close (the ring clock), the register nearest the mean.
+Within the band the choice follows the names alone, so it changes only when a register crosses
+the band's edge, and the views stage prints how far the nearest such register is from it. The
+budgets of the views thus stand up to 1 ps from the signed-off ones, well inside the 8 ps of hold
+uncertainty. For example, release 1.0's functional view names
+``u_cand_dist.stage_last[3]_reg/CLK`` (0.85 ps from the mean) where the helper had named
+``u_corr_array.g_lane[11].u_lane.accumulator_one[11]_reg/CLK``.
+
 Floorplan
 ---------
 
