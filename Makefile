@@ -12,8 +12,6 @@ FLOW := $(BUILD_DIR)/flow
 KIT := $(BUILD_DIR)/kit
 VIEWS := $(FLOW)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-SIGNOFF_CONFIG ?= signoff/ccalf_stats.toml
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/ccalf_stats
 STAGE := scripts/stage.sh
 OPENROAD := openroad -no_init -exit
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
@@ -23,7 +21,7 @@ SDC := constraints/ccalf_stats_func.sdc constraints/ccalf_stats_shift.sdc
 .PHONY: all synth kit floorplan pdn place cts route eco1 eco2 final views signoff ci-flow check-placed \
   check-floorplan picture picture-final early
 
-all: views
+all: views eco1-views
 
 synth:
 	@$(STAGE) $(FLOW)/synth.v $(DESIGN_JSON) $(RTL_FILES) flow/settings.tcl flow/synth.tcl -- \
@@ -87,16 +85,47 @@ views: final
 	    flow/views.tcl $(SDC) -- $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
+# Metal-only ECO 1 on release 1.0's final database, in a build folder of its own that the same
+# GDS, view and check scripts read: the clock trunk rerouted on M5 and M6, then its GDS and views
+ECO_BUILD := $(BUILD_DIR)/eco1
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_VIEWS := $(ECO_FLOW)/views
+
+.PHONY: eco1-trunk eco1-final eco1-views
+eco1-trunk: final
+	@mkdir -p $(ECO_BUILD) && ln -sfn ../kit $(ECO_BUILD)/kit
+	@$(STAGE) $(ECO_FLOW)/final.odb $(FLOW)/final.odb flow/settings.tcl eco/trunk_reroute.tcl -- \
+	  env ECO_START=$(FLOW)/final.odb BUILD_DIR=$(ECO_BUILD) $(OPENROAD) eco/trunk_reroute.tcl
+
+eco1-final: eco1-trunk
+	@$(STAGE) $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.odb.hash flow/stream_gds.py -- \
+	  klayout -zz -r flow/stream_gds.py -rd flow_dir=$(ECO_FLOW) -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP)
+
+eco1-views: eco1-final
+	@$(STAGE) $(ECO_VIEWS)/$(TOP).lef $(ECO_FLOW)/final.gds.hash flow/settings.tcl flow/abstract.tcl -- \
+	  env BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/abstract.tcl
+	@for view in SS TT FF func shift; do \
+	  case $$view in func|shift) kind=sdc ;; *) kind=lib ;; esac; \
+	  VIEW=$$view $(STAGE) $(ECO_VIEWS)/$(TOP)_$$view.$$kind $(ECO_FLOW)/final.gds.hash flow/settings.tcl \
+	    flow/views.tcl $(SDC) -- env BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
 # Committed copies of the LEF, Liberty and SDC views, and the pin table of the committed abstract
 .PHONY: publish-views
-publish-views: views
-	scripts/publish_views.sh
+publish-views: eco1-views
+	BUILD_DIR=$(ECO_BUILD) scripts/publish_views.sh
 	python3 scripts/pin_table.py views/$(TOP).lef --out doc/pins.rst
 
-# Sign-off of the final layout: the signoff command, then the project's own checks. Only a
-# failure that signoff/pending lists may stand.
-signoff: views
-	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT) sh flow/signoff.sh
+# Sign-off: the signoff command, then the project's own checks. Only a failure that signoff/pending
+# lists may stand. make signoff judges the hand-off level, the ECO's layout; signoff-release1 judges
+# release 1.0's final layout alone.
+signoff: eco1-views
+	SIGNOFF_CONFIG=signoff/ccalf_stats_eco1.toml SIGNOFF_OUT=$(BUILD_DIR)/signoff/ccalf_stats_eco1 \
+	  BUILD_DIR=$(ECO_BUILD) sh flow/signoff.sh
+
+.PHONY: signoff-release1
+signoff-release1: views
+	SIGNOFF_CONFIG=signoff/ccalf_stats.toml SIGNOFF_OUT=$(BUILD_DIR)/signoff/ccalf_stats sh flow/signoff.sh
 
 # CI: synthesis through placement, then the placed database's constraints, macros, supplies,
 # floorplan and scan chains
@@ -112,8 +141,8 @@ check-floorplan: place
 picture: place
 	klayout -zz -r scripts/place_picture.py -rd flow_dir=$(FLOW)
 
-picture-final: final
-	klayout -zz -r scripts/layout_picture.py -rd flow_dir=$(FLOW) -rd out=runs/final.png
+picture-final: eco1-final
+	klayout -zz -r scripts/layout_picture.py -rd flow_dir=$(ECO_FLOW) -rd out=runs/final.png
 
 early: place
 	signoff run signoff/ccalf_stats.toml --early $(FLOW)/place.odb --out $(BUILD_DIR)/signoff_early

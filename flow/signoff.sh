@@ -24,7 +24,7 @@ else
 fi
 
 # Each check runs under its key in signoff/pending, a key without a colon. The checks read the
-# final layout under BUILD_DIR by default.
+# final layout under BUILD_DIR by default, build/eco1 for the ECO's level.
 check() {
   key=$1
   shift
@@ -72,16 +72,18 @@ check utilization timeout 600 openroad -no_init -exit scripts/check_utilization.
 check clock_slew clock_slew
 
 # Verdict
-# A failing own check may stand only under its own row in signoff/pending. The signoff command
+# A failing own check may stand only under its row in signoff/pending, keyed LEVEL.CHECK by the
+# configuration's name. The signoff command
 # has judged its pending rows itself. Checks named on the command line are judged alone.
 if [ $# -gt 0 ]; then
   [ -z "$failed" ] || { echo "own checks: FAIL ($failed )"; exit 1; }
   echo "own checks: passed ($keys)"
   exit 0
 fi
+level=$(basename "$config" .toml)
 unlisted=""
 for key in $failed; do
-  if [ "$key" != signoff ] && [ -f "$pending" ] && grep -q "^$key[[:space:]]" "$pending"; then
+  if [ "$key" != signoff ] && [ -f "$pending" ] && grep -q "^$level\.$key[[:space:]]" "$pending"; then
     echo "pending: $key"
   else
     unlisted="$unlisted $key"

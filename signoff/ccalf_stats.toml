@@ -1,4 +1,4 @@
-# Sign-off configuration of ccalf_stats, flat on ASAP7
+# Sign-off configuration of ccalf_stats, flat on ASAP7: release 1.0's final layout
 include = ["signoff/ccalf_stats.limits.toml", "signoff/ccalf_stats.power.toml"]
 design = "design.json"
 
@@ -33,30 +33,7 @@ what = "latch"
 names = ["scan_lockup_ring"]
 reason = "lockup latch between the core-clock part of scan chain 8 and its ring-clock tail"
 
-# Committed hand-off views, renewed by make publish-views from a signed-off build
-[[rebuilt]]
-built = "build/flow/views/ccalf_stats.lef"
-committed = "views/ccalf_stats.lef"
-
-[[rebuilt]]
-built = "build/flow/views/ccalf_stats_SS.lib"
-committed = "views/ccalf_stats_SS.lib"
-
-[[rebuilt]]
-built = "build/flow/views/ccalf_stats_TT.lib"
-committed = "views/ccalf_stats_TT.lib"
-
-[[rebuilt]]
-built = "build/flow/views/ccalf_stats_FF.lib"
-committed = "views/ccalf_stats_FF.lib"
-
-[[rebuilt]]
-built = "build/flow/views/ccalf_stats_func.sdc"
-committed = "views/ccalf_stats_func.sdc"
-
-[[rebuilt]]
-built = "build/flow/views/ccalf_stats_shift.sdc"
-committed = "views/ccalf_stats_shift.sdc"
+# The committed hand-off views are those of the ECO's level, signoff/ccalf_stats_eco1.toml
 
 # Clock-domain crossings between clk and ring_clk, and the two reset pins
 [[crossing]]

@@ -1,0 +1,370 @@
+# Metal-only ECO 1: the clock trunk of release 1.0 rerouted on M5 and M6
+# Usage: ECO_START=file.odb BUILD_DIR=build/eco1 openroad -exit eco/trunk_reroute.tcl
+#        (the start is release 1.0's final database; the result is $flow_dir/final.odb of the ECO's
+#        build folder, with its DEF, netlist and report)
+
+source flow/settings.tcl
+set_thread_count $threads
+
+set start $::env(ECO_START)
+set result $flow_dir/final.odb
+file mkdir $flow_dir
+file delete -force $result $flow_dir/final.gds
+read_db $start
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set report [open $flow_dir/trunk.rpt w]
+proc note {line} {
+  puts $line
+  puts $::report $line
+}
+note "trunk: from $start"
+
+# Trunk nets
+# As the trunk rule defines them: from each clock port through buffers to the nets that end at a
+# clock gate's CLK.
+proc is_buffer {master} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  return [expr {![$master isBlock] && $inputs == 1 && $outputs == 1}]
+}
+proc feeds_gate {net} {
+  if {[dict exists $::walked $net]} { return [dict get $::walked $net] }
+  dict set ::walked $net 0
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set found 1
+    } elseif {[is_buffer $master]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" && [feeds_gate [$out getNet]]} { set found 1 }
+      }
+    }
+  }
+  dict set ::walked $net $found
+  if {$found} { lappend ::trunk $net }
+  return $found
+}
+set walked {}
+set trunk {}
+foreach clock [dict get $design clocks] {
+  feeds_gate [[$block findBTerm [dict get $clock port]] getNet]
+}
+if {![llength $trunk]} { error "trunk: no trunk net found" }
+note "trunk: [llength $trunk] trunk nets"
+
+# Routing cells
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc cell_index {origins value} {
+  set index [expr {[lsearch -integer -sorted -bisect $origins $value]}]
+  return [expr {max($index, 0)}]
+}
+proc cell_box {ix iy} {
+  set x_max [expr {$ix + 1 < [llength $::grid_x] ? [lindex $::grid_x [expr {$ix + 1}]] : [[$::block getDieArea] xMax]}]
+  set y_max [expr {$iy + 1 < [llength $::grid_y] ? [lindex $::grid_y [expr {$iy + 1}]] : [[$::block getDieArea] yMax]}]
+  return [list [lindex $::grid_x $ix] [lindex $::grid_y $iy] $x_max $y_max]
+}
+proc cells_of {x_min y_min x_max y_max} {
+  set cells {}
+  for {set ix [cell_index $::grid_x $x_min]} {$ix <= [cell_index $::grid_x [expr {$x_max - 1}]]} {incr ix} {
+    for {set iy [cell_index $::grid_y $y_min]} {$iy <= [cell_index $::grid_y [expr {$y_max - 1}]]} {incr iy} {
+      lappend cells [list $ix $iy]
+    }
+  }
+  return $cells
+}
+
+# Guides
+# The global router gives the clock layers only to clock nets none of whose loads is a register
+# clock pin, and a gate's CLK is one, so the nets that end at gates ran partly on M2 to M4. Their
+# guides are rebuilt. A lower layer stays only in a routing cell that holds one of the net's pins.
+# Every other cell of the route gets both clock layers, so that a change of track on M5 can jog on
+# M6 and the reverse, and so do the cells on each side of it, so that the router finds free tracks
+# beside the old route. Each cell gets every layer between its lowest and highest guide, for the
+# via stacks.
+set clock_bottom 5
+set clock_top 6
+proc layer_at {level} { return [$::tech findRoutingLayer $level] }
+proc upright {level} { return [expr {[[layer_at $level] getDirection] eq "VERTICAL"}] }
+set path_cells {}
+set pin_cells {}
+set fence_cells {}
+foreach net $trunk {
+  set own_pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach cell [cells_of [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { dict set own_pins $cell 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    foreach cell [cells_of [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { dict set own_pins $cell 1 }
+  }
+  set layers {}
+  set term_layers {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set level [[$guide getLayer] getRoutingLevel]
+    foreach cell [cells_of [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {[dict exists $own_pins $cell]} {
+        dict lappend layers $cell $level
+        if {[$guide isConnectedToTerm]} { dict set term_layers $cell,$level 1 }
+      }
+      if {$level >= $clock_bottom || ![dict exists $own_pins $cell]} {
+        lassign $cell ix iy
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            set side [list [expr {$ix + $dx}] [expr {$iy + $dy}]]
+            if {[lindex $side 0] < 0 || [lindex $side 1] < 0 || [lindex $side 0] >= [llength $grid_x] || [lindex $side 1] >= [llength $grid_y]} continue
+            dict lappend layers $side $clock_bottom $clock_top
+            dict set fence_cells $side 1
+          }
+        }
+        dict set path_cells $cell 1
+      }
+    }
+    odb::dbGuide_destroy $guide
+  }
+  dict for {cell -} $own_pins { dict set pin_cells $cell 1 }
+
+  # Runs along each layer's direction, one guide each
+  set runs {}
+  dict for {cell levels} $layers {
+    lassign $cell ix iy
+    for {set level [tcl::mathfunc::min {*}$levels]} {$level <= [tcl::mathfunc::max {*}$levels]} {incr level} {
+      set key [expr {[upright $level] ? "$level,x$ix" : "$level,y$iy"}]
+      dict lappend runs $key [expr {[upright $level] ? $iy : $ix}]
+    }
+  }
+  dict for {key positions} $runs {
+    regexp {^(\d+),([xy])(\d+)$} $key -> level axis fixed
+    set positions [lsort -integer -unique $positions]
+    set first [lindex $positions 0]
+    set last $first
+    foreach position [concat [lrange $positions 1 end] [list ""]] {
+      if {$position ne "" && $position == $last + 1} { set last $position; continue }
+      if {$axis eq "x"} {
+        lassign [cell_box $fixed $first] x_min y_min
+        lassign [cell_box $fixed $last] - - x_max y_max
+        set cell [list $fixed $first]
+      } else {
+        lassign [cell_box $first $fixed] x_min y_min
+        lassign [cell_box $last $fixed] - - x_max y_max
+        set cell [list $first $fixed]
+      }
+      set via_layer [layer_at [expr {$first == $last ? min($level + 1, $clock_top) : $level}]]
+      set guide [odb::dbGuide_create $net [layer_at $level] $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
+      if {$first == $last && [dict exists $term_layers $cell,$level]} { $guide setIsConnectedToTerm 1 }
+      set first $position
+      set last $position
+    }
+  }
+}
+note "trunk: guides rebuilt over [dict size $path_cells] routing cells, lower layers kept in [dict size $pin_cells] pin cells"
+
+# Shapes of a wire, as {rect LAYER box} or {via VIA x y box}
+set walker [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc wire_shapes {wire} {
+  set shapes {}
+  $::walker begin $wire
+  while {[$::walker getNextPath $::path]} {
+    while {[$::walker getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via $via {*}[$shape getViaXY] {*}$box]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] {*}$box]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Lower layers fenced off
+# Given the guides alone, the router still ran M3 and M4 where a run on M5 or M6 cost it two more
+# vias, jogged on M4 between tracks of M5, and joined pins a few tenths of a micron apart on M2
+# or M3. So M1 to M4 are blocked, for the length of the route, over every routing cell of the
+# trunk's guides and around its pins, except in a window around each pin. Where the windows of
+# two pins of one net would meet, each stops 0.03 um short of the line midway between them, so
+# that no wire below M5 can join them. A window reaches less far than the rule's half micron,
+# because a wire that starts at its own pin can run on into the window of another net's pin close
+# by, such as a buffer's input beside its output. The blockages go once the route is done.
+set pins {}
+foreach net $trunk {
+  foreach iterm [$net getITerms] { lappend pins [list [$iterm getBBox] $net] }
+  foreach bterm [$net getBTerms] { lappend pins [list [$bterm getBBox] $net] }
+}
+foreach entry $pins {
+  set pin [lindex $entry 0]
+  foreach cell [cells_of [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] {
+    lassign $cell ix iy
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set side [list [expr {$ix + $dx}] [expr {$iy + $dy}]]
+        if {[lindex $side 0] < 0 || [lindex $side 1] < 0 || [lindex $side 0] >= [llength $grid_x] || [lindex $side 1] >= [llength $grid_y]} continue
+        dict set fence_cells $side 1
+      }
+    }
+  }
+}
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+# The parts of a box outside a window: up to four strips
+proc outside {box window} {
+  lassign $box x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  set parts {}
+  if {$wx0 > $x0} { lappend parts [list $x0 $y0 [expr {min($wx0, $x1)}] $y1] }
+  if {$wx1 < $x1} { lappend parts [list [expr {max($wx1, $x0)}] $y0 $x1 $y1] }
+  set mx0 [expr {max($wx0, $x0)}]
+  set mx1 [expr {min($wx1, $x1)}]
+  if {$wy0 > $y0} { lappend parts [list $mx0 $y0 $mx1 [expr {min($wy0, $y1)}]] }
+  if {$wy1 < $y1} { lappend parts [list $mx0 [expr {max($wy1, $y0)}] $mx1 $y1] }
+  return $parts
+}
+proc build_fence {reach_um} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set split [expr {round(0.03 * $dbu)}]
+  set windows {}
+  foreach entry $::pins {
+    lassign $entry pin net
+    lassign [list [expr {[$pin xMin] - $reach}] [expr {[$pin yMin] - $reach}] \
+      [expr {[$pin xMax] + $reach}] [expr {[$pin yMax] + $reach}]] x0 y0 x1 y1
+    foreach other_entry $::pins {
+      lassign $other_entry other other_net
+      if {$other_net ne $net || $other eq $pin} continue
+      set gap_x [expr {max([$other xMin] - [$pin xMax], [$pin xMin] - [$other xMax])}]
+      set gap_y [expr {max([$other yMin] - [$pin yMax], [$pin yMin] - [$other yMax])}]
+      if {max($gap_x, $gap_y) >= 2 * $reach || max($gap_x, $gap_y) < 0} continue
+      if {$gap_x >= $gap_y} {
+        if {[$other xMin] >= [$pin xMax]} {
+          set x1 [expr {min($x1, ([$pin xMax] + [$other xMin]) / 2 - $split)}]
+        } else {
+          set x0 [expr {max($x0, ([$other xMax] + [$pin xMin]) / 2 + $split)}]
+        }
+      } elseif {[$other yMin] >= [$pin yMax]} {
+        set y1 [expr {min($y1, ([$pin yMax] + [$other yMin]) / 2 - $split)}]
+      } else {
+        set y0 [expr {max($y0, ([$other yMax] + [$pin yMin]) / 2 + $split)}]
+      }
+    }
+    lappend windows [list $x0 $y0 $x1 $y1]
+  }
+  set blockages {}
+  foreach cell [dict keys $::fence_cells] {
+    set parts [list [cell_box {*}$cell]]
+    foreach window $windows {
+      set next {}
+      foreach part $parts {
+        if {[overlaps $part $window]} { lappend next {*}[outside $part $window] } else { lappend next $part }
+      }
+      set parts $next
+    }
+    foreach part $parts {
+      lassign $part x0 y0 x1 y1
+      if {$x1 <= $x0 || $y1 <= $y0} continue
+      for {set level 1} {$level < $::clock_bottom} {incr level} {
+        lappend blockages [odb::dbObstruction_create $::block [layer_at $level] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $blockages
+}
+
+# Held nets
+# The router rips up and routes again every regular net that it is given, so the nets that stay
+# are handed to it as special nets, whose shapes are fixed. Their wires are detached meanwhile,
+# since the router rewrites the wire of every net it reads, and their pins are disconnected, since
+# it wants an access point on every pin of a connected net (DRT-0300). Their guides are put aside
+# too, since a special net's guides stop it (DRT-0218).
+set routed_again {}
+foreach net $trunk { dict set routed_again $net 1 }
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[dict exists $routed_again $net]} continue
+  set wire [$net getWire]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $shape - layer x_min y_min x_max y_max
+      odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+    }
+  }
+  set iterms [$net getITerms]
+  foreach iterm $iterms { $iterm disconnect }
+  lappend held [list $net $wire [$wire count] $swire $iterms $guides]
+  $wire detach
+  $net setSpecial
+}
+note "trunk: [llength $held] nets held as they are"
+
+# Incremental route
+# The fence's windows reach 0.35 um beyond the pins. At 0.28 um the router could not clear one
+# short against the fence in 60 iterations on a rebuild of release 1.0, so a fence of 0.42 um
+# follows where one leaves violations, and, last, the guides alone, which leave more wire below
+# M5 but a clean layout. M7 carries the top's reserved tracks and stays as release 1.0 left it.
+set_routing_layers -signal M2-M6
+foreach reach_um {0.35 0.42 none} {
+  set blockages {}
+  if {$reach_um ne "none"} { set blockages [build_fence $reach_um] }
+  dict for {net -} $routed_again {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -output_drc $flow_dir/trunk_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+  note "trunk: route with fence $reach_um ([llength $blockages] blockages on M1 to M4), $violations routing violations"
+  if {!$violations} break
+}
+source $kit_dir/routing_layers.tcl
+
+# Held nets restored
+set changed 0
+foreach entry $held {
+  lassign $entry net wire count swire iterms guides
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  foreach iterm $iterms { $iterm connect $net }
+  if {[$net getWire] ne "NULL"} { incr changed; continue }
+  $wire attach $net
+  if {[$wire count] != $count} { incr changed }
+  foreach guide $guides {
+    lassign $guide layer via_layer x_min y_min x_max y_max term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
+    if {$term} { $restored setIsConnectedToTerm 1 }
+  }
+}
+note "trunk: $changed held nets changed"
+if {$changed || $violations || ![design_is_routed -verbose]} { error "trunk: the route left violations, unrouted nets or changed held nets" }
+
+close $report
+write_db $result
+write_def $flow_dir/final.def
+write_verilog -remove_cells $physical_cells $flow_dir/final.v
