@@ -8,12 +8,12 @@ odb = "build/eco1/flow/final.odb"
 gds = "build/eco1/flow/final.gds"
 
 # Wires and vias only: every cell, place, pin and connection of release 1.0 stays, and so do the
-# wires and vias from V6 up. The ECO may touch M1 to M6 and V1 to V5, where the trunk nets run.
+# wires and vias from V7 up. The ECO may touch M1 to M7 and V1 to V6, where the trunk nets run.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the ECO reroutes only the clock trunk nets, on M5 and M6 with via stacks down to their pins on M1, and routes nothing above M6, so M7 with the top's reserved tracks stays as release 1.0 left it"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the ECO reroutes only the clock trunk nets, on M5 and M6 with via stacks down to their pins on M1; it routes nothing new above M6, but one trunk net of release 1.0 had a short M7 wire, which goes with it"
 
 [[mode]]
 name = "func"
