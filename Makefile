@@ -94,8 +94,8 @@ ECO_VIEWS := $(ECO_FLOW)/views
 .PHONY: eco1-trunk eco1-final eco1-views
 eco1-trunk: final
 	@mkdir -p $(ECO_BUILD) && ln -sfn ../kit $(ECO_BUILD)/kit
-	@$(STAGE) $(ECO_FLOW)/final.odb $(FLOW)/final.odb flow/settings.tcl eco/trunk_reroute.tcl -- \
-	  env ECO_START=$(FLOW)/final.odb BUILD_DIR=$(ECO_BUILD) $(OPENROAD) eco/trunk_reroute.tcl
+	@$(STAGE) $(ECO_FLOW)/final.odb $(FLOW)/final.odb flow/settings.tcl eco/trunk_eco.sh eco/trunk_reroute.tcl \
+	  eco/drc_markers.tcl -- env ECO_START=$(FLOW)/final.odb BUILD_DIR=$(ECO_BUILD) sh eco/trunk_eco.sh
 
 eco1-final: eco1-trunk
 	@$(STAGE) $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.odb.hash flow/stream_gds.py -- \

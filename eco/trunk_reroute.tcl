@@ -1,19 +1,20 @@
-# Metal-only ECO 1: the clock trunk of release 1.0 rerouted on M5 and M6
-# Usage: ECO_START=file.odb BUILD_DIR=build/eco1 openroad -exit eco/trunk_reroute.tcl
-#        (the start is release 1.0's final database; the result is $flow_dir/final.odb of the ECO's
-#        build folder, with its DEF, netlist and report)
+# One route pass of metal-only ECO 1: the clock trunk of release 1.0 rerouted on M5 and M6
+# Usage: ECO_START=start.odb ECO_RESULT=pass.odb ECO_REACH=0.35|0.42|none [ECO_NETS_FILE=file]
+#        BUILD_DIR=build/eco1 openroad -exit eco/trunk_reroute.tcl
+#        (eco/trunk_eco.sh runs the passes; ECO_NETS_FILE names more nets to route with the trunk)
 
 source flow/settings.tcl
 set_thread_count $threads
 
 set start $::env(ECO_START)
-set result $flow_dir/final.odb
+set result $::env(ECO_RESULT)
+set reach_um $::env(ECO_REACH)
 file mkdir $flow_dir
-file delete -force $result $flow_dir/final.gds
+file delete -force $result
 read_db $start
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set report [open $flow_dir/trunk.rpt w]
+set report [open [file rootname $result].rpt w]
 proc note {line} {
   puts $line
   puts $::report $line
@@ -243,6 +244,11 @@ proc build_fence {reach_um} {
   set reach [expr {round($reach_um * $dbu)}]
   set split [expr {round(0.03 * $dbu)}]
   set windows {}
+  foreach entry $::extra_pins {
+    set pin [lindex $entry 0]
+    lappend windows [list [expr {[$pin xMin] - $reach}] [expr {[$pin yMin] - $reach}] \
+      [expr {[$pin xMax] + $reach}] [expr {[$pin yMax] + $reach}]]
+  }
   foreach entry $::pins {
     lassign $entry pin net
     lassign [list [expr {[$pin xMin] - $reach}] [expr {[$pin yMin] - $reach}] \
@@ -294,77 +300,99 @@ proc build_fence {reach_um} {
 # since the router rewrites the wire of every net it reads, and their pins are disconnected, since
 # it wants an access point on every pin of a connected net (DRT-0300). Their guides are put aside
 # too, since a special net's guides stop it (DRT-0218).
-set routed_again {}
-foreach net $trunk { dict set routed_again $net 1 }
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[dict exists $routed_again $net]} continue
-  set wire [$net getWire]
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
-    odb::dbGuide_destroy $guide
+proc hold_nets {routed} {
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed $net]} continue
+    set wire [$net getWire]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape - layer x_min y_min x_max y_max
+        odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+      }
+    }
+    set iterms [$net getITerms]
+    foreach iterm $iterms { $iterm disconnect }
+    lappend held [list $net $wire [$wire count] $swire $iterms $guides]
+    $wire detach
+    $net setSpecial
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape [wire_shapes $wire] {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape - via x y
-      odb::dbSBox_create $swire $via $x $y NONE
-    } else {
-      lassign $shape - layer x_min y_min x_max y_max
-      odb::dbSBox_create $swire $layer $x_min $y_min $x_max $y_max NONE
+  return $held
+}
+
+# Held nets restored; returns how many came back other than they were
+proc restore_nets {held} {
+  set changed 0
+  foreach entry $held {
+    lassign $entry net wire count swire iterms guides
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach iterm $iterms { $iterm connect $net }
+    if {[$net getWire] ne "NULL"} { incr changed; continue }
+    $wire attach $net
+    if {[$wire count] != $count} { incr changed }
+    foreach guide $guides {
+      lassign $guide layer via_layer x_min y_min x_max y_max term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
+      if {$term} { $restored setIsConnectedToTerm 1 }
     }
   }
-  set iterms [$net getITerms]
-  foreach iterm $iterms { $iterm disconnect }
-  lappend held [list $net $wire [$wire count] $swire $iterms $guides]
-  $wire detach
-  $net setSpecial
+  return $changed
 }
-note "trunk: [llength $held] nets held as they are"
+
+# Nets routed again: the trunk, and the nets that an earlier pass's check named
+set routed_again {}
+foreach net $trunk { dict set routed_again $net 1 }
+set extra_pins {}
+if {[info exists ::env(ECO_NETS_FILE)] && [file exists $::env(ECO_NETS_FILE)]} {
+  set names_fd [open $::env(ECO_NETS_FILE)]
+  foreach name [split [read $names_fd] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "trunk: no net $name" }
+    if {[dict exists $routed_again $net]} continue
+    dict set routed_again $net 1
+    foreach iterm [$net getITerms] { lappend extra_pins [list [$iterm getBBox] $net] }
+  }
+  close $names_fd
+}
+set held [hold_nets $routed_again]
+note "trunk: [dict size $routed_again] nets routed, [llength $held] held as they are"
 
 # Incremental route
-# The fence's windows reach 0.35 um beyond the pins. At 0.28 um the router could not clear one
-# short against the fence in 60 iterations on a rebuild of release 1.0, so a fence of 0.42 um
-# follows where one leaves violations, and, last, the guides alone, which leave more wire below
-# M5 but a clean layout. M7 carries the top's reserved tracks and stays as release 1.0 left it.
+# A fence's windows reach 0.35 um beyond the pins. At 0.28 um the router could not clear one
+# short against the fence in 60 iterations on a rebuild of release 1.0. Where a route leaves
+# violations, eco/trunk_eco.sh runs the pass again with a fence of 0.42 um and then with the
+# guides alone. The router reads a layout once per session and a second route in the same
+# session works on stale data, so every route is an OpenROAD run of its own. M7 carries the top's
+# reserved tracks and gets no new wire.
 set_routing_layers -signal M2-M6
-foreach reach_um {0.35 0.42 none} {
-  set blockages {}
-  if {$reach_um ne "none"} { set blockages [build_fence $reach_um] }
-  dict for {net -} $routed_again {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  detailed_route -output_drc $flow_dir/trunk_drc.rpt -verbose 1
-  set violations [detailed_route_num_drvs]
-  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
-  note "trunk: route with fence $reach_um ([llength $blockages] blockages on M1 to M4), $violations routing violations"
-  if {!$violations} break
+set blockages {}
+if {$reach_um ne "none"} { set blockages [build_fence $reach_um] }
+dict for {net -} $routed_again {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+detailed_route -output_drc [file rootname $result]_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+note "trunk: route with fence $reach_um ([llength $blockages] blockages on M1 to M4), $violations routing violations"
 source $kit_dir/routing_layers.tcl
 
-# Held nets restored
-set changed 0
-foreach entry $held {
-  lassign $entry net wire count swire iterms guides
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  foreach iterm $iterms { $iterm connect $net }
-  if {[$net getWire] ne "NULL"} { incr changed; continue }
-  $wire attach $net
-  if {[$wire count] != $count} { incr changed }
-  foreach guide $guides {
-    lassign $guide layer via_layer x_min y_min x_max y_max term
-    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
-    if {$term} { $restored setIsConnectedToTerm 1 }
-  }
-}
+set changed [restore_nets $held]
 note "trunk: $changed held nets changed"
 if {$changed || $violations || ![design_is_routed -verbose]} { error "trunk: the route left violations, unrouted nets or changed held nets" }
 
 close $report
 write_db $result
-write_def $flow_dir/final.def
-write_verilog -remove_cells $physical_cells $flow_dir/final.v
+write_def [file rootname $result].def
+write_verilog -remove_cells $physical_cells [file rootname $result].v

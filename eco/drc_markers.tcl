@@ -1,0 +1,43 @@
+# The router's design-rule check of a whole layout, and the markers that a start layout lacks
+# Usage: DRC_DB=file.odb DRC_OUT=file.rpt [DRC_BASELINE=start.rpt DRC_NETS=file]
+#        openroad -exit eco/drc_markers.tcl
+#        (with a baseline, the new markers go to DRC_OUT.new and the nets they name are added to
+#        DRC_NETS)
+
+source flow/settings.tcl
+set_thread_count $threads
+read_db $::env(DRC_DB)
+drt::check_drc -output_file $::env(DRC_OUT)
+
+# Markers as {type nets box}
+proc markers {file} {
+  set found {}
+  set fd [open $file]
+  foreach line [split [read $fd] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} { set marker [list $type] }
+    if {[regexp {srcs: (.*)$} $line -> sources]} { lappend marker [lsort [regexp -all -inline {net:\S+} $sources]] }
+    if {[regexp {bbox = (.*)$} $line -> box]} { lappend found [lappend marker $box] }
+  }
+  close $fd
+  return $found
+}
+set now [markers $::env(DRC_OUT)]
+puts "drc: [llength $now] markers in $::env(DRC_DB)"
+if {![info exists ::env(DRC_BASELINE)]} exit
+
+set before {}
+foreach marker [markers $::env(DRC_BASELINE)] { dict set before $marker 1 }
+set new {}
+set nets {}
+foreach marker $now {
+  if {[dict exists $before $marker]} continue
+  lappend new $marker
+  foreach source [lindex $marker 1] { dict set nets [string range $source 4 end] 1 }
+}
+set out [open $::env(DRC_OUT).new w]
+foreach marker $new { puts $out $marker }
+close $out
+set names [open $::env(DRC_NETS) a]
+foreach name [dict keys $nets] { puts $names $name }
+close $names
+puts "drc: [llength $new] new markers on [dict size $nets] nets"
