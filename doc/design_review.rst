@@ -266,12 +266,13 @@ it has not reached the check yet, its record says so. The runs are described in 
      - The timing set-up moves the command scene to the mode before each read.
      - route-6, release-1.
 
-Clean build of release 1.0
---------------------------
+Clean build of release 1.0 and metal-only ECO 1
+-----------------------------------------------
 
 A ``make signoff`` of release 1.0 from a fresh clone with an empty build folder reached the same
 layout in every main figure but failed the rebuilt check, and two builds were compared stage by
-stage to find why.
+stage to find why. The metal-only ECO that followed was read against a sign-off trial of its
+first form.
 
 .. list-table::
    :header-rows: 1
@@ -306,4 +307,16 @@ stage to find why.
        threads. A single-threaded route would take several hours (not run), so the flow keeps 8
        threads, and the views no longer depend on sub-picosecond differences.
      - repro-1 (runs/repro-1.rst).
+   * - 11
+     - serious
+     - The first form of metal-only ECO 1 held every other net as a special net so that the
+       router would route the trunk alone. A sign-off trial on its layout failed routing (7
+       violations, corner spacing on M3 and end-of-line keep-out on M5) and drc (4 of M3.S.6)
+       between trunk nets and held nets, which the router had not reported.
+     - The router does not hold special nets' shapes to those rules. Each ECO pass is now checked
+       as a whole by the router's own design-rule check against the start's markers, and a held
+       net that a new marker names is routed again with the trunk as a regular net. Each route
+       and each check runs in a session of its own, since a route after a check in one session
+       worked on stale data.
+     - eco1 (runs/eco1.rst, t15 to t18); release-2, sign-off's routing and drc checks.
 

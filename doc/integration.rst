@@ -6,18 +6,20 @@ inside. It routes on M1 to M7 and leaves M8 and M9 to the top. The SoC carries t
 one per encoder pipe, which share the register ring. The ports and registers are specified in the
 Staffa-CCALF interface and the internals in the Staffa-CCALF plan.
 
-Figures below name the run that produced them. Release-1 is the final layout of the release;
-figures that still name route-5 describe the earlier layout and are marked so.
+Figures below name the run that produced them. The hand-off layout is release 1.1, release 1.0's
+database with its clock trunk rerouted by a metal-only ECO, built and signed off by run
+release-2. Release-1 is release 1.0's final layout; figures that still name route-5 describe an
+earlier layout and are marked so.
 
 Hand-off views
 --------------
 
-``make views`` builds the final layout and then writes the views below under ``build/flow/``,
-each corner and mode in a tool run of its own. The small text views are also committed in
-``views/`` at the repository root.
+``make eco1-views`` builds release 1.0's final layout and the ECO, and then writes the views
+below under ``build/eco1/flow/``, each corner and mode in a tool run of its own. The small text
+views are also committed in ``views/`` at the repository root.
 
 ============ ============================================== ========= ==========================================
-View         Path under ``build/flow/``                     Committed Contents
+View         Path under ``build/eco1/flow/``                Committed Contents
 ============ ============================================== ========= ==========================================
 GDS          ``final.gds``                                  no        layout, with each SRAM as an empty cell
                                                                       ``fakeram_256x64`` (the kit has no layout)
@@ -31,8 +33,8 @@ SPEF         ``views/ccalf_stats_SS.spef``, ``_TT.spef``,   no        parasitics
              ``_FF.spef``
 ============ ============================================== ========= ==========================================
 
-The GDS is written by the final stage, which ``make views`` runs first, so it sits beside the
-final database rather than under ``views/``. It has no metal fill, because the kit's flow defines
+The GDS is written by the ECO's GDS stage, which ``make eco1-views`` runs first, so it sits
+beside the final database rather than under ``views/``. It has no metal fill, because the kit's flow defines
 none for ASAP7. The three SPEF files hold the same RC, because ASAP7 has one set of extraction
 rules. Each Liberty model is written in a run of its own, since with several corners loaded
 each model would get the slow clock-to-output and hide hold at the top. The models come from the
@@ -51,10 +53,11 @@ Committed views
 with a header that names its generator (``flow/abstract.tcl`` for the LEF, ``flow/views.tcl`` for
 the others) and carries no date or path, so a rebuild from the same layout gives the same file.
 The LEF and SDC headers are ``#`` comments, and the Liberty header is the library's ``comment``
-attribute. The files are never edited by hand. After ``make views`` they are renewed with::
+attribute. The files are never edited by hand. They are renewed with ``make publish-views``,
+which runs::
 
-    scripts/publish_views.sh
-    python3 scripts/pin_table.py views/ccalf_stats.lef
+    BUILD_DIR=build/eco1 scripts/publish_views.sh
+    python3 scripts/pin_table.py views/ccalf_stats.lef --out doc/pins.rst
 
 The script checks every view before it copies any. It stops, and copies nothing, when a view is
 missing or empty, has no stamp of a finished stage beside it, or lacks its generator header.

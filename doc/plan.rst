@@ -420,7 +420,9 @@ One M7 track in three reserved    The kit's M7 grid (offset 0.016 um, pitch 0.06
                                   top, for signal and power wires alike.
 Clock trunk on M5 and M6          The global router's clock layers are M5 and M6. It applies them to
                                   clock nets with no register clock pin among their loads, which
-                                  leaves out the nets that end at a gate (see below).
+                                  leaves out the nets that end at a gate (see below). Metal-only
+                                  ECO 1 then reroutes the trunk on M5 and M6 with M1 to M4 blocked
+                                  away from its pins.
 Padding of one site               Flops, clock gates and every cell with four or more signal inputs,
                                   found from the cell LEFs, get one site (0.054 um) on each side.
 ================================= ======================================================================
@@ -434,7 +436,11 @@ below M5, and that rule is open. The global router keeps a clock net on the cloc
 when none of its loads is a register clock pin, and a clock gate's CLK pin counts as one, so the
 last trunk net in front of each gate routes partly on M3 and M4. The detailed router also leaves
 short M3 and M4 jogs beside the via stacks of nets that it routes on M5 and M6. A buffer in front
-of every gate moved the first cause but not the second (runs/route-6.rst).
+of every gate moved the first cause but not the second (runs/route-6.rst). Release 1.1 therefore
+reroutes the trunk by a metal-only ECO on release 1.0's database: guides on M5 and M6 alone away
+from the pins, M1 to M4 blocked there for the trunk's route, every other net held as it is. It
+leaves four short stubs where a trunk pin sits beside a pin of another trunk net
+(runs/eco1.rst), so the rule is still open.
 
 Power grid and IR drop
 ----------------------

@@ -7,7 +7,7 @@ else: no cell, place, pin or other net. It is the make stage ``eco1-trunk``
 (eco/trunk_reroute.tcl), with its GDS and views after it in ``build/eco1``.
 
 The runs below were made on two starts, release-1's final database (t1 to t5) and build A's
-(t6 to t15), which is release 1.0 rebuilt from a clean clone (runs/repro-1.rst). Each is a scratch
+(t6 to t18), which is release 1.0 rebuilt from a clean clone (runs/repro-1.rst). Each is a scratch
 run of the script as it stood, on 4 to 8 threads. The trunk figures are from
 scripts/check_rules.tcl with its fault list printed in full.
 
@@ -28,6 +28,14 @@ Causes
 5. What remains: a stub that starts at its own pin runs on into the reach of another trunk net's
    pin beside it, a buffer's input beside its output or the ring clock's delay cells stacked one
    above the other.
+6. The router does not hold a special net's shapes to all of its rules. A full sign-off trial on
+   t15's layout found 7 routing violations between trunk nets and held nets (corner spacing on
+   M3, end-of-line keep-out on M5) that the router had not reported, and the drc check found 4 of
+   them as M3.S.6. The router's own check of the whole layout (``drt::check_drc``) found the
+   same: 490 markers on t15 against 478 on its start, 12 new ones on 11 nets.
+7. The router keeps the layout it read for the rest of the session. A route run after a check in
+   the same session (t16) started from stale data and counted 418,750 violations at 28.7 GB, so
+   every route and every check is an OpenROAD run of its own.
 
 Method
 ------
@@ -41,8 +49,12 @@ Method
   unless each held net's wire has the same number of elements as before.
 * M1 to M4 are blocked over the route and around the pins, except in a window of 0.35 um around
   each pin. Where two pins of one net lie close, their windows stop short of each other.
-* The router is limited to M6, so M7 with the top's reserved tracks stays as it was. Where the
+* The router is limited to M6, so M7 with the top's reserved tracks gets no new wire. Where the
   fenced route leaves violations, a fence of 0.42 um and then the guides alone follow.
+* Each pass starts from release 1.0's database and is checked as a whole with the router's own
+  design-rule check. A held net that a marker absent from the start names is routed again with
+  the trunk in the next pass, as a regular net with windows in the fence at its pins; at most
+  four passes (eco/trunk_eco.sh).
 
 Attempts
 --------
@@ -67,6 +79,9 @@ t12     windows 0.28 um                                    build A     1 short l
 t13     windows 0.35 um                                    build A     clean                          4
 t14     as t13, ``-top_routing_layer M6``                  build A     DRT-0510                       stopped
 t15     as t13, ``set_routing_layers -signal M2-M6``       build A     clean                          4
+t16     passes and checks in one session                  build A     418,750 violations, stopped    n/a
+t17     each pass and check a run of its own               build A     stopped by the memory limit    n/a
+t18     one pass with two neighbours routed again          build A     clean, 34 nets routed          not checked
 ======= ================================================== =========== ============================== =======================
 
 In t2 and the first form of t3 the router did not see the held nets' wires at all (M2 shapes in
@@ -75,7 +90,9 @@ In t4 the router rewrote the wire of every net it had read, and the held nets ca
 wires; t4's figure is read from its trunk nets alone. t5 detaches the held wires first and
 attaches them again afterwards. A run of t4's guides with detached wires was stopped unfinished
 when t5 was started. t14 stopped at once: ``-top_routing_layer`` is no longer accepted
-(DRT-0510), and ``set_routing_layers`` serves instead.
+(DRT-0510), and ``set_routing_layers`` serves instead. t17's first check of the whole layout took
+28.5 GB beside the release run's detailed route, and the system's memory limit stopped it; the
+release run's ECO stage is its first complete run (runs/release-2.rst).
 
 The result of t15, the script as committed, against release 1.0 on the same start:
 

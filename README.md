@@ -8,99 +8,114 @@ filter against filter-off, and sends one record per block to the statistics DMA.
 
 ![Final layout](runs/final.png)
 
-The picture is the final layout of run release-1 (`make picture-final`): eight luma SRAMs in two
-rows in the west half, the two record SRAMs in the east corners, signal routing on M2 to M4 in
-blue and on M5 and M6 in orange.
+The picture is the hand-off layout of run release-2, release 1.1 (`make picture-final`): eight
+luma SRAMs in two rows in the west half, the two record SRAMs in the east corners, signal routing
+on M2 to M4 in blue and on M5 and M6 in orange.
 
 ## Targets and results
 
 RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2), core
 195.156 x 150.120 um.
 
-All figures are from run release-1 (runs/release-1.rst): `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone with an empty build folder, started at commit 806c7c4 and, after its first ECO
-stage stopped, continued in the same folder at commit 8191ff3, which changed only the ECO script,
-so every earlier stage was current. The signoff command gave **SIGNOFF PASS** (28 checks), but
-the project's clock trunk rule fails, so the block is **not fully signed off**.
+The block is handed off as release 1.1: release 1.0's final database with its clock trunk
+rerouted by metal-only ECO 1 (level `ccalf_stats_eco1`). All figures are from run release-2
+(runs/release-2.rst) on that level: «RUN_SENTENCE» The signoff command gave «VERDICT», but the
+project's clock trunk rule still fails on 4 short wires, so the block is **not fully signed
+off**.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Sustained throughput | 4,096 cycles per CTU | 4,096 | signoff goals |
-| Bench runs on the RTL | all pass | 15 of 15 items | signoff bench |
-| Gate-level runs | synthesized and final netlist | 22 of 22 | signoff gatesim |
-| Mutants | 85% of 30 and 70% of 20 more | 96.7% and 100% caught | signoff mutants |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage |
+| Bench runs on the RTL | all pass | «BENCH» | signoff bench |
+| Gate-level runs | synthesized and final netlist | «GATESIM» | signoff gatesim |
+| Mutants | 85% of 30 and 70% of 20 more | «MUTANTS» | signoff mutants |
+| Coverage | 90% of lines and branches | «COVERAGE» | signoff coverage |
 | Cell count | about 49,000 | 49,659 synthesized, 55,959 placed (45,487 logic cells) | signoff size |
-| Setup at SS, `func` | >= 0 | +14.3 ps (TT +127.4, FF +186.9) | signoff slack (estimate through SRAMs) |
-| Hold, all corners and modes | >= 0 | +3.5 ps worst (FF, `shift`, commit handshake crossing) | signoff slack |
-| Setup at SS, `shift` (200 MHz) | >= 0 | +484.1 ps | signoff slack |
-| Port skew | 5% of the period from the mean | 18.6 of 47.6 ps (SS) | signoff clocks |
-| Clock-pin slew, registers and SRAMs, TT | 60 ps | 39.1 ps | signoff clocks |
-| Clock slew at every tree pin, SS / TT / FF | 60 ps | 55.7 / 48.7 / 49.1 ps | own check |
-| Utilization of the frozen core | 46% at the start | 50.3% final with tree and repair | own check |
-| SLVT share | at most 32% of cells | 12.04% | own check |
-| Scan | 16 chains flushed at 200 MHz | 6,938 of 6,938 flops, pass | own check |
+| Setup at SS, `func` | >= 0 | «SETUP» | signoff slack (estimate through SRAMs) |
+| Hold, all corners and modes | >= 0 | «HOLD» | signoff slack |
+| Setup at SS, `shift` (200 MHz) | >= 0 | «SHIFT» | signoff slack |
+| Port skew | 5% of the period from the mean | «SKEW» of 47.6 ps (SS) | signoff clocks |
+| Clock-pin slew, registers and SRAMs, TT | 60 ps | «PINSLEW» | signoff clocks |
+| Clock slew at every tree pin, SS / TT / FF | 60 ps | «TREESLEW» | own check |
+| Utilization of the frozen core | 46% at the start | «UTIL» final with tree and repair | own check |
+| SLVT share | at most 32% of cells | «SLVT» | own check |
+| Scan | 16 chains flushed at 200 MHz | «SCAN» | own check |
 | Four-state outputs after reset | none unknown | 0 of 438 samples | own check |
-| Reserved M7 tracks | no block wire on them | 0 of 2,274 M7 shapes | own check |
-| Clock trunk on M5 and M6 | no trunk wire below M5 | 30 wires, 142.8 um of 1,171 um, **open** | own check |
-| Padding | every padded cell legal with one site each side | 13,392 cells, 0 violations | own check |
-| Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass (below) | signoff routing, drc, lvs |
-| Power | reported | 49.5 mW at TT on the workload, clock 3.3 mW (estimate) | signoff power |
-| Static IR drop | 2% per rail | 0.70% (estimate) | signoff ir |
-| Registered faults of the own checks | each caught | 10 of 10 | signoff faults |
+| Reserved M7 tracks | no block wire on them | «TRACKS» | own check |
+| Clock trunk on M5 and M6 | no trunk wire below M5 | «TRUNK», **open** | own check |
+| Padding | every padded cell legal with one site each side | «PADDING» | own check |
+| Metal-only ECO | netlist, places, clock tree, pins, outline and layers from V7 up unchanged | «FROZEN» | signoff frozen |
+| Routing, DRC, LVS | clean | «ROUTING» | signoff routing, drc, lvs |
+| Power | reported | «POWER» (estimate) | signoff power |
+| Static IR drop | 2% per rail | «IR» (estimate) | signoff ir |
+| Registered faults of the own checks | each caught | «FAULTS» | signoff faults |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates: timing of paths through
 the SRAMs, power and IR drop.
 
-What the drc and lvs checks read: the GDS written by the final stage, with each SRAM as an empty
-cell taken as its LEF pins (the kit has no SRAM layout). The drc check first compares the GDS
-with the database (no wire, via, pin or cell missing or different), then runs the kit's deck of
-258 rules on 64 of the die's 320 windows. It found 21,107 markers in 14 rules that the kit's
-stock blocks also break (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M1.S.6, M4.S.3,
-M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2), which it counts
-but does not judge, and no marker in any other rule. The kit has no LVS deck, so the lvs check
-traces the GDS's metal and vias to the cells' pins and checks for shorts, opens, unlabelled
+What the drc and lvs checks read: the GDS written by the ECO's GDS stage, with each SRAM as an
+empty cell taken as its LEF pins (the kit has no SRAM layout). The drc check first compares the
+GDS with the database (no wire, via, pin or cell missing or different), then runs the kit's deck
+of 258 rules on 64 of the die's 320 windows. «DRC_SENTENCE» The kit has no LVS deck, so the lvs
+check traces the GDS's metal and vias to the cells' pins and checks for shorts, opens, unlabelled
 ports, n-wells without a tap and drawings over the cells; no device is extracted.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is release-1's. It differs from commit
-8191ff3, at which release-1 finished, in views, records, documents, the sign-off configuration
-and one corrected comment in flow/eco.tcl; because the stages hash their scripts' contents, `make`
-at the release commit runs the two ECO stages and those after them again, while every earlier
-stage input is the same. On that build, at commit 91a4ed2, which holds the same views and
-sign-off configuration, `signoff run signoff/ccalf_stats.toml --release` gave **SIGNOFF PASS** with 30 checks passed
-(rebuilt and record among them; not applicable: lock, frozen, antenna, levels).
+Release 1.1 is commit «R11_COMMIT». It keeps every cell, place, pin and connection of release
+1.0 and reroutes the 32 nets of the clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides
+are rebuilt on M5 and M6, M1 to M4 are blocked around them except near their pins, every other
+net is held as fixed metal, and each pass is checked with the router's own design-rule check
+against release 1.0's markers, so that a neighbour that the held metal hid from the router is
+routed again. «ECO_SENTENCE»
 
-Signed off by the signoff command: function, coverage and mutants, equivalence, crossings, timing
-in `func` and `shift` at SS, TT and FF with port budgets, skew and slew, electrical limits,
-placement, routing, power grid, IR drop, DRC and LVS as described above, the committed views and
-the registered faults. The project's own checks pass for the reserved M7 tracks, padding, clock
-slew at every tree pin, scan flush, four-state outputs, SLVT share and utilization.
+| Figure | Release 1.0 (release-1) | Release 1.1 (release-2) |
+|---|---|---|
+«BEFORE_AFTER»
+
+Signed off by the signoff command on the ECO's level: «SIGNED». The project's own checks pass for
+the reserved M7 tracks, padding, clock slew at every tree pin, scan flush, four-state outputs,
+SLVT share and utilization, all on the ECO's layout.
 
 Open, so the block is not fully signed off:
 
-- signoff/pending, `check_rules`: 30 clock trunk wires below M5 (M2 5.7 um, M3 40.7 um, M4
-  96.4 um against 1,029 um on M5 and M6). The global router keeps a clock net on M5 and M6 only
-  when none of its loads is a register clock pin, and a clock gate's CLK counts as one, so the
-  nets that end at the gates route partly on M3 and M4; the detailed router adds short M3 and M4
-  jogs beside the via stacks. Three attempts missed (route-5 with the router's clock layers,
-  release-1 with the delay chains taken off the trunk, route-6 e6 with a buffer in front of
-  every gate).
+- signoff/pending, `ccalf_stats_eco1.check_rules`: «TRUNK_OPEN»
+- «OTHER_OPEN»
 - tb/pending: none.
+
+## Release 1.0
+
+Release 1.0 is commit e650df8. Its layout is release-1's, and `make signoff-release1` signs it
+off alone with signoff/ccalf_stats.toml; its trunk rule stays in signoff/pending
+(`ccalf_stats.check_rules`, 30 wires). Release-1 ran `make signoff` at commit 806c7c4 and, after
+its first ECO stage stopped, continued in the same folder at commit 8191ff3; the release bars
+(`signoff run --release`) passed at commit 91a4ed2 on that build with 30 checks. A clean build of
+release 1.0 at e650df8 reproduced its layout in every main figure but failed sign-off's rebuilt
+check on the SDC views, which named another reference register (runs/repro-1.rst); the views
+now name theirs by a rule that does not depend on sub-picosecond differences
+(Staffa-CCALF plan, Modes). The committed views are release 1.1's, so release 1.0's
+configuration no longer lists them.
 
 ## Known weaknesses and unchecked items
 
-- The clock trunk rule is open (signoff/pending). The global router keeps a clock net on M5
-  and M6 only when none of its loads is a register clock pin, and a clock gate's CLK counts as
-  one, so the nets that end at the gates route partly on M3 and M4; the detailed router adds short
-  M3 and M4 jogs beside the via stacks. Three attempts missed (runs/route-6.rst, release-1).
-- The incremental detailed route of an ECO stopped on flop pins without access points (DRT-1231)
-  and took 15 to 30 minutes a try, so the ECO now mends hold by threshold-voltage swaps alone and
-  routes nothing unless `ECO_ROUTE=1`. On release-1 the swaps left -0.9 ps at 0.0 ps in the flow's
-  view, and sign-off read +3.5 ps; the hold margin is thin.
+- The clock trunk rule is open on both levels (signoff/pending). On release 1.1, four stubs of
+  0.3 to 1.0 um below M5 remain, each from a trunk pin into the reach of another trunk net's pin
+  beside it (runs/eco1.rst). Blocked strips between such pins left the router with violations
+  that it could not clear.
+- The hold margin is thin: +3.5 ps on release 1.0 and «HOLD_SHORT» on release 1.1, whose new trunk
+  brings some gates' clock a little later. A metal-only ECO adds no cell, so it could not add
+  margin. The incremental detailed route of release 1.0's timing ECO stopped on flop pins
+  without access points (DRT-1231), so that ECO mends hold by threshold-voltage swaps alone and
+  routes nothing unless `ECO_ROUTE=1`.
+- The detailed router does not repeat exactly on 8 threads: two clean builds of release 1.0 had
+  identical checkpoints through the clock tree and differed in the wires of 421 nets after
+  routing (runs/repro-1.rst). The ECO's routes differ between runs for the same reason.
+- The router holds the ECO's fixed nets, which it sees as special nets, to fewer rules than
+  regular ones, so the ECO checks every pass with the router's own design-rule check and routes
+  the named neighbours again. That check takes about 28 GB, so nothing large may run beside the
+  ECO stage.
 - The flow picks one register as the port budgets' reference for both corners, where sign-off
   picks one at each corner, so the flow's hold on the input ports can differ from sign-off's by a
   few picoseconds.
@@ -138,26 +153,29 @@ checks, and `signoff run --early` on the placed database.
 
 | Target | Builds |
 |---|---|
-| `make` or `make views` | the flow to the final layout and every hand-off view |
-| `make signoff` | the same, then the signoff command and the project's own checks (`flow/signoff.sh`); fails on any failure that signoff/pending does not list; about three hours on 8 threads; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make publish-views` | copies the LEF, Liberty and SDC views into `views/` and renews doc/pins.rst |
+| `make` | release 1.0's flow to its final layout and views, then metal-only ECO 1 with its GDS and views |
+| `make views` | release 1.0's flow and views alone, under `build/flow` |
+| `make eco1-trunk`, `eco1-final`, `eco1-views` | the ECO on release 1.0's final database, its GDS, its views, under `build/eco1/flow` |
+| `make signoff` | the flow and the ECO, then the signoff command on `ccalf_stats_eco1` and the project's own checks on the ECO's layout (`flow/signoff.sh`); fails on any failure that signoff/pending does not list; about three and a half hours on 8 threads; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff-release1` | the same for release 1.0's final layout alone (signoff/ccalf_stats.toml) |
+| `make publish-views` | copies the ECO's LEF, Liberty and SDC views into `views/` and renews doc/pins.rst |
 | `make place`, `make early` | the flow through placement, and `signoff run --early` on it |
-| `make picture`, `make picture-final` | pictures of the placed and of the final layout |
+| `make picture`, `make picture-final` | pictures of the placed and of the hand-off layout |
 
-Hand-off views, with the stage that builds each:
+Hand-off views of release 1.1, with the stage that builds each:
 
 | View | Path | Stage |
 |---|---|---|
-| Routed database | `build/flow/final.odb` | `final` |
-| GDS | `build/flow/final.gds` | `final` |
-| Netlist | `build/flow/views/ccalf_stats.v` | `views` (flow/abstract.tcl) |
-| SPEF, SS / TT / FF | `build/flow/views/ccalf_stats_{SS,TT,FF}.spef` | `views` (flow/views.tcl) |
-| Liberty, SS / TT / FF | `build/flow/views/ccalf_stats_{SS,TT,FF}.lib`, committed in `views/` | `views` (flow/views.tcl) |
-| LEF abstract | `build/flow/views/ccalf_stats.lef`, committed in `views/` | `views` (flow/abstract.tcl) |
-| SDC, `func` and `shift` | `build/flow/views/ccalf_stats_{func,shift}.sdc`, committed in `views/` | `views` (flow/views.tcl) |
-| Rule reports | `build/signoff/rules.rpt`, excerpt in runs/release-1.rst | `signoff` (scripts/check_rules.tcl) |
+| Routed database | `build/eco1/flow/final.odb` | `eco1-trunk` (eco/trunk_eco.sh) |
+| GDS | `build/eco1/flow/final.gds` | `eco1-final` |
+| Netlist | `build/eco1/flow/views/ccalf_stats.v` | `eco1-views` (flow/abstract.tcl) |
+| SPEF, SS / TT / FF | `build/eco1/flow/views/ccalf_stats_{SS,TT,FF}.spef` | `eco1-views` (flow/views.tcl) |
+| Liberty, SS / TT / FF | `build/eco1/flow/views/ccalf_stats_{SS,TT,FF}.lib`, committed in `views/` | `eco1-views` (flow/views.tcl) |
+| LEF abstract | `build/eco1/flow/views/ccalf_stats.lef`, committed in `views/` | `eco1-views` (flow/abstract.tcl) |
+| SDC, `func` and `shift` | `build/eco1/flow/views/ccalf_stats_{func,shift}.sdc`, committed in `views/` | `eco1-views` (flow/views.tcl) |
+| Rule reports | `build/eco1/signoff/rules.rpt`, excerpt in runs/release-2.rst | `signoff` (scripts/check_rules.tcl) |
 
-`views/` holds the views of release-1, copied by `make publish-views`; sign-off holds each
+`views/` holds the views of release-2, copied by `make publish-views`; sign-off holds each
 committed view equal to the one just built.
 doc/integration.rst is for the chip integrator.
 
@@ -170,8 +188,9 @@ doc/integration.rst is for the chip integrator.
 | `tests/` | unit benches, the four-state bench, faults that each own check must catch |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per stage, settings by stage |
+| `eco/` | metal-only ECO 1 on release 1.0's final database |
 | `scripts/` | the project's own checks and helpers of the flow |
 | `signoff/` | sign-off configuration with the specification's locked limits, pending items |
-| `views/` | the committed LEF abstract, Liberty models and SDC of release-1 |
+| `views/` | the committed LEF abstract, Liberty models and SDC of release 1.1 |
 | `doc/` | plan (specification), interface, integration notes with the pin table, design review |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
