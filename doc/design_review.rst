@@ -294,18 +294,21 @@ first form.
        and on a second clean build it picked ``u_cand_dist.stage_last[3]_reg`` in both modes,
        0.85 and 0.83 ps from the mean, 0.15 ps from the edge of the band, and the four SDC views
        were equal.
-     - repro-1 (runs/repro-1.rst); release-2, sign-off's rebuilt check.
+     - repro-1 (runs/repro-1.rst); release-2, whose rebuilt check failed against views from
+       another build (runs/release-2.rst).
    * - 10
      - moderate
      - Two clean builds at 8 threads were not exact repeats (wire length and hold differed in the
        last digits).
-     - Found, not pinned. Synthesis, floorplan, power grid, placement and the clock tree gave
-       identical checkpoints, and the routing stage's log is identical up to detailed routing.
-       The detailed router's first iteration then counted 15,859 and 15,857 violations, and 421
-       of 56,464 nets end with other wires; every instance and place stays the same, and so did
-       the ECO stages' six threshold-voltage swaps. The router does not repeat exactly on 8
-       threads. A single-threaded route would take several hours (not run), so the flow keeps 8
-       threads, and the views no longer depend on sub-picosecond differences.
+     - Found, not pinned. Between release-1 and a second clean build, synthesis, floorplan,
+       power grid, placement and the clock tree gave identical checkpoints, and the routing
+       stage's log is identical up to detailed routing. The detailed router's first iteration
+       then counted 15,859 and 15,857 violations, and 421 of 56,464 nets end with other wires.
+       A third build (release-2) parted already in the clock tree stage, whose detailed placer
+       mirrored one flop fewer. A single-threaded route would take several hours (not run), so
+       the flow keeps 8 threads. The SDC views no longer depend on sub-picosecond differences,
+       but the Liberty views' port capacitances follow the routes, so committed views equal
+       only a build that routed the port nets alike.
      - repro-1 (runs/repro-1.rst).
    * - 11
      - serious

@@ -122,6 +122,6 @@ run's figure.
 A trial of sign-off's frozen, slack and clocks checks on t9's layout (``signoff run --only``,
 not a full run) read 0 cells added, removed, resized or moved, 30 nets rerouted, setup +14.3 ps
 at SS and hold +0.8 ps worst at FF in ``shift``, against +3.5 ps on release-1; port skew 21.1 ps
-of 47.6 ps at SS. The hold margin is therefore thinner after the ECO, since the gates' clock
-arrives a little later over the new trunk. Its frozen check failed on that trial because the
+of 47.6 ps at SS. The hold margin is therefore thinner after the ECO; the new trunk moves the
+clock arrival at some gates by a few picoseconds. Its frozen check failed on that trial because the
 configuration then held M1 to M7; the ECO's configuration now holds the layers from V6 up.

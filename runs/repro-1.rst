@@ -37,9 +37,22 @@ hold -0.9 ps in the flow's view) and swap the same six cells, so the final layou
 the wires of those 421 nets (336,551 against 336,555 um of wire by the dump's measure).
 
 The detailed router therefore does not repeat exactly on 8 threads, although its input is
-identical. We did not pin it. A single-threaded route would take several hours on this block
+identical.
+
+A third build, release-2's (runs/release-2.rst), was compared with build A the same way. It
+parts one stage earlier: its clock tree stage mirrored one flop fewer in the detailed placer's
+last step::
+
+    build A:    [INFO DPL-0020] Mirrored 18433 instances
+    release-2:  [INFO DPL-0020] Mirrored 18432 instances
+
+(``u_corr_array.g_lane[0].u_lane.accumulator_one[8]_reg`` is R180 in A and MX in release-2.)
+From there the global router's counts differ in the last digits, the route stage's repair ends
+with 167 instances placed otherwise, fillers mostly, and the final layout has 55,957 cells against
+55,959. So the clock tree stage does not repeat exactly either, though it did between release-1
+and build A. We did not pin it. A single-threaded route would take several hours on this block
 (not run), and we found no router option for it in the installed documentation. The flow stays at 8
-threads, and the checkpoints up to the clock tree repeat exactly.
+threads. The checkpoints up to placement repeated in all three builds.
 
 SDC views
 ---------

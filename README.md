@@ -1,10 +1,10 @@
 # Staffa-CCALF
 
 Staffa-CCALF is the cross-component ALF statistics engine of a VVC encoder SoC. For every chroma
-sample it forms the seven luma differences of the CC-ALF diamond and the chroma residual, sums their
-36 correlation terms over each 32x32 chroma block, measures the squared error of each candidate
-filter against filter-off, and sends one record per block to the statistics DMA. The block
-`ccalf_stats` is closed flat on ASAP7 at 1.05 GHz with ten fakeram_256x64 SRAMs.
+sample it forms the seven luma differences of the CC-ALF diamond and the chroma residual, sums
+their 36 correlation terms over each 32x32 chroma block, measures the squared error of each
+candidate filter against filter-off, and sends one record per block to the statistics DMA. The
+block `ccalf_stats` is closed flat on ASAP7 at 1.05 GHz with ten fakeram_256x64 SRAMs.
 
 ![Final layout](runs/final.png)
 
@@ -14,41 +14,46 @@ on M2 to M4 in blue and on M5 and M6 in orange.
 
 ## Targets and results
 
-RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2), core
-195.156 x 150.120 um.
+RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2), core 195.156 x
+150.120 um.
 
-The block is handed off as release 1.1: release 1.0's final database with its clock trunk
-rerouted by metal-only ECO 1 (level `ccalf_stats_eco1`). All figures are from run release-2
-(runs/release-2.rst) on that level: «RUN_SENTENCE» The signoff command gave «VERDICT», but the
-project's clock trunk rule still fails on 4 short wires, so the block is **not fully signed
-off**.
+The block is handed off as release 1.1: release 1.0's final database with its clock trunk rerouted
+by metal-only ECO 1 (level `ccalf_stats_eco1`). All figures are from run release-2
+(runs/release-2.rst) on that level: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an
+empty build folder, which built release 1.0 at commit 807f1b3 and, stopped before its ECO stage
+and fast-forwarded to commit b592146 (ECO scripts and documents only), ran the ECO and the
+sign-off in the same folder. The signoff command gave SIGNOFF FAIL in that run on the rebuilt
+check alone, because the committed views came from another build; with the views published from
+release-2, `signoff run --release` gave **SIGNOFF PASS** (31 checks; not applicable: lock,
+antenna, levels), but the project's clock trunk rule still fails on 4 short wires, so the block is
+**not fully signed off**.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Sustained throughput | 4,096 cycles per CTU | 4,096 | signoff goals |
-| Bench runs on the RTL | all pass | «BENCH» | signoff bench |
-| Gate-level runs | synthesized and final netlist | «GATESIM» | signoff gatesim |
-| Mutants | 85% of 30 and 70% of 20 more | «MUTANTS» | signoff mutants |
-| Coverage | 90% of lines and branches | «COVERAGE» | signoff coverage |
-| Cell count | about 49,000 | 49,659 synthesized, 55,959 placed (45,487 logic cells) | signoff size |
-| Setup at SS, `func` | >= 0 | «SETUP» | signoff slack (estimate through SRAMs) |
-| Hold, all corners and modes | >= 0 | «HOLD» | signoff slack |
-| Setup at SS, `shift` (200 MHz) | >= 0 | «SHIFT» | signoff slack |
-| Port skew | 5% of the period from the mean | «SKEW» of 47.6 ps (SS) | signoff clocks |
-| Clock-pin slew, registers and SRAMs, TT | 60 ps | «PINSLEW» | signoff clocks |
-| Clock slew at every tree pin, SS / TT / FF | 60 ps | «TREESLEW» | own check |
-| Utilization of the frozen core | 46% at the start | «UTIL» final with tree and repair | own check |
-| SLVT share | at most 32% of cells | «SLVT» | own check |
-| Scan | 16 chains flushed at 200 MHz | «SCAN» | own check |
+| Bench runs on the RTL | all pass | 15 of 15 items | signoff bench |
+| Gate-level runs | synthesized and final netlist | 22 of 22 | signoff gatesim |
+| Mutants | 85% of 30 and 70% of 20 more | 96.7% and 100% caught | signoff mutants |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage |
+| Cell count | about 49,000 | 49,659 synthesized, 55,957 placed (45,487 logic cells) | signoff size |
+| Setup at SS, `func` | >= 0 | +8.1 ps (TT +130.8, FF +190.4) | signoff slack (estimate through SRAMs) |
+| Hold, all corners and modes | >= 0 | +0.16 ps worst (FF, `shift`, commit handshake crossing) | signoff slack |
+| Setup at SS, `shift` (200 MHz) | >= 0 | +483.2 ps | signoff slack |
+| Port skew | 5% of the period from the mean | 21.9 of 47.6 ps (SS) | signoff clocks |
+| Clock-pin slew, registers and SRAMs, TT | 60 ps | 39.2 ps | signoff clocks |
+| Clock slew at every tree pin, SS / TT / FF | 60 ps | 55.7 / 46.5 / 43.6 ps | own check |
+| Utilization of the frozen core | 46% at the start | 50.3% final with tree and repair | own check |
+| SLVT share | at most 32% of cells | 12.03% | own check |
+| Scan | 16 chains flushed at 200 MHz | 6,938 of 6,938 flops, pass | own check |
 | Four-state outputs after reset | none unknown | 0 of 438 samples | own check |
-| Reserved M7 tracks | no block wire on them | «TRACKS» | own check |
-| Clock trunk on M5 and M6 | no trunk wire below M5 | «TRUNK», **open** | own check |
-| Padding | every padded cell legal with one site each side | «PADDING» | own check |
-| Metal-only ECO | netlist, places, clock tree, pins, outline and layers from V7 up unchanged | «FROZEN» | signoff frozen |
-| Routing, DRC, LVS | clean | «ROUTING» | signoff routing, drc, lvs |
-| Power | reported | «POWER» (estimate) | signoff power |
-| Static IR drop | 2% per rail | «IR» (estimate) | signoff ir |
-| Registered faults of the own checks | each caught | «FAULTS» | signoff faults |
+| Reserved M7 tracks | no block wire on them | 0 of 2,259 M7 shapes | own check |
+| Clock trunk on M5 and M6 | no trunk wire below M5 | 4 wires away from the pins (2.4 um); 33.0 um below M5 in all, pin stacks included, of 1,177 um (release-1: 30 wires, 142.8 um), **open** | own check |
+| Padding | every padded cell legal with one site each side | 13,392 cells, 0 violations | own check |
+| Metal-only ECO | netlist, places, clock tree, pins, outline and layers from V7 up unchanged | 0 cells added, removed, resized or moved; 32 nets rerouted | signoff frozen |
+| Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass (below) | signoff routing, drc, lvs |
+| Power | reported | 49.6 mW at TT on the workload, clock 3.3 mW (estimate) | signoff power |
+| Static IR drop | 2% per rail | 0.70% (estimate) | signoff ir |
+| Registered faults of the own checks | each caught | 10 of 10 | signoff faults |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates: timing of paths through
 the SRAMs, power and IR drop.
@@ -56,66 +61,98 @@ the SRAMs, power and IR drop.
 What the drc and lvs checks read: the GDS written by the ECO's GDS stage, with each SRAM as an
 empty cell taken as its LEF pins (the kit has no SRAM layout). The drc check first compares the
 GDS with the database (no wire, via, pin or cell missing or different), then runs the kit's deck
-of 258 rules on 64 of the die's 320 windows. «DRC_SENTENCE» The kit has no LVS deck, so the lvs
-check traces the GDS's metal and vias to the cells' pins and checks for shorts, opens, unlabelled
-ports, n-wells without a tap and drawings over the cells; no device is extracted.
+of 258 rules on 64 of the die's 320 windows. It found 21,124 markers in 14 rules that the kit's
+stock blocks also break (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M1.S.6, M4.S.3, M4.S.4,
+M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2), which it counts but does
+not judge, and no marker in any other rule. The kit has no LVS deck, so the lvs check traces the
+GDS's metal and vias to the cells' pins and checks for shorts, opens, unlabelled ports, n-wells
+without a tap and drawings over the cells; no device is extracted.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Release 1.1
 
-Release 1.1 is commit «R11_COMMIT». It keeps every cell, place, pin and connection of release
-1.0 and reroutes the 32 nets of the clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides
-are rebuilt on M5 and M6, M1 to M4 are blocked around them except near their pins, every other
-net is held as fixed metal, and each pass is checked with the router's own design-rule check
-against release 1.0's markers, so that a neighbour that the held metal hid from the router is
-routed again. «ECO_SENTENCE»
+Release 1.1 is commit 938fc37, at which the release bars ran; later commits change documents only.
+It keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of the
+clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4 are
+blocked around them except near their pins, every other net is held as fixed metal, and each pass
+is checked with the router's own design-rule check against release 1.0's markers, so that a
+neighbour that the held metal hid from the router is routed again. On release-2 the first pass
+left four new markers against two held neighbours, and the second pass, which routed them again
+with the trunk, left none. The trunk went from 30 wires below M5 to 4, and the wire on M2 to M4
+from 142.8 to 33.0 um.
 
 | Figure | Release 1.0 (release-1) | Release 1.1 (release-2) |
 |---|---|---|
-«BEFORE_AFTER»
+| Trunk wires below M5 away from the pins | 30 (M2 5.7, M3 40.7, M4 96.4 um in all) | 4 (M2 4.1, M3 15.5, M4 13.4 um in all) |
+| Trunk wire on M5 and M6 | 1,029 um | 1,144 um |
+| Cells added, removed, resized or moved | n/a | 0 |
+| Nets routed again | n/a | 32 trunk nets and 2 neighbours; 32 nets changed by the frozen check's count |
+| Setup at SS, `func` | +14.3 ps | +8.1 ps |
+| Hold, worst | +3.5 ps | +0.16 ps |
+| Port skew, SS | 18.6 ps | 21.9 ps |
+| Clock slew at every tree pin, SS / TT / FF | 55.7 / 48.7 / 49.1 ps | 55.7 / 46.5 / 43.6 ps |
+| `clk` insertion delay, SS / TT / FF | 305 / 227 / 183 ps | 307 / 228 / 184 ps |
 
-Signed off by the signoff command on the ECO's level: «SIGNED». The project's own checks pass for
-the reserved M7 tracks, padding, clock slew at every tree pin, scan flush, four-state outputs,
-SLVT share and utilization, all on the ECO's layout.
+Signed off by the signoff command on the ECO's level: function, coverage and mutants, equivalence,
+crossings, the frozen table, timing in `func` and `shift` at SS, TT and FF with port budgets, skew
+and slew, electrical limits, placement, routing, power grid, IR drop, DRC and LVS as described
+above, the committed views and the registered faults. The project's own checks pass for the
+reserved M7 tracks, padding, clock slew at every tree pin, scan flush, four-state outputs, SLVT
+share and utilization, all on the ECO's layout.
 
 Open, so the block is not fully signed off:
 
-- signoff/pending, `ccalf_stats_eco1.check_rules`: «TRUNK_OPEN»
-- «OTHER_OPEN»
+- signoff/pending, `ccalf_stats_eco1.check_rules`: 4 clock trunk wires below M5 away from the
+  nets' pins, stubs of 0.3 to 1.0 um that start at a trunk pin and run into the reach of another
+  trunk net's pin beside it (a buffer's input beside its output, the ring clock's stacked delay
+  cells). This was the fourth attempt, and the first that left the tree as it was and changed the
+  route (runs/eco1.rst).
+- The release run was not one make at one commit (runs/release-2.rst): it built release 1.0 at
+  807f1b3 and ran the ECO and sign-off at b592146, after the ECO's scripts had changed. Its
+  sign-off failed the rebuilt check against views committed from another build; the views were
+  then published from it.
+- The hold margin of release 1.1 is +0.16 ps, on the crossing of the commit handshake in `shift`
+  at FF.
 - tb/pending: none.
 
 ## Release 1.0
 
-Release 1.0 is commit e650df8. Its layout is release-1's, and `make signoff-release1` signs it
-off alone with signoff/ccalf_stats.toml; its trunk rule stays in signoff/pending
+Release 1.0 is commit e650df8. Its layout is release-1's, and `make signoff-release1` signs it off
+alone with signoff/ccalf_stats.toml; its trunk rule stays in signoff/pending
 (`ccalf_stats.check_rules`, 30 wires). Release-1 ran `make signoff` at commit 806c7c4 and, after
 its first ECO stage stopped, continued in the same folder at commit 8191ff3; the release bars
 (`signoff run --release`) passed at commit 91a4ed2 on that build with 30 checks. A clean build of
 release 1.0 at e650df8 reproduced its layout in every main figure but failed sign-off's rebuilt
-check on the SDC views, which named another reference register (runs/repro-1.rst); the views
-now name theirs by a rule that does not depend on sub-picosecond differences
-(Staffa-CCALF plan, Modes). The committed views are release 1.1's, so release 1.0's
-configuration no longer lists them.
+check on the SDC views, which named another reference register (runs/repro-1.rst); the views now
+name theirs by a rule that does not depend on sub-picosecond differences (Staffa-CCALF plan,
+Modes). The committed views are release 1.1's, so release 1.0's configuration no longer lists
+them.
 
 ## Known weaknesses and unchecked items
 
-- The clock trunk rule is open on both levels (signoff/pending). On release 1.1, four stubs of
-  0.3 to 1.0 um below M5 remain, each from a trunk pin into the reach of another trunk net's pin
-  beside it (runs/eco1.rst). Blocked strips between such pins left the router with violations
-  that it could not clear.
-- The hold margin is thin: +3.5 ps on release 1.0 and «HOLD_SHORT» on release 1.1, whose new trunk
-  brings some gates' clock a little later. A metal-only ECO adds no cell, so it could not add
-  margin. The incremental detailed route of release 1.0's timing ECO stopped on flop pins
-  without access points (DRT-1231), so that ECO mends hold by threshold-voltage swaps alone and
-  routes nothing unless `ECO_ROUTE=1`.
+- The clock trunk rule is open on both levels (signoff/pending). On release 1.1, four stubs of 0.3
+  to 1.0 um below M5 remain, each from a trunk pin into the reach of another trunk net's pin
+  beside it (runs/eco1.rst). Blocked strips between such pins left the router with violations that
+  it could not clear.
+- The hold margin is thin: +3.5 ps on release 1.0 and +0.16 ps on release 1.1, whose new trunk
+  moves the clock arrival at some gates by a few picoseconds. A metal-only ECO adds no cell, so it
+  could not add margin. The incremental detailed route of release 1.0's timing ECO stopped on flop
+  pins without access points (DRT-1231), so that ECO mends hold by threshold-voltage swaps alone
+  and routes nothing unless `ECO_ROUTE=1`.
 - The detailed router does not repeat exactly on 8 threads: two clean builds of release 1.0 had
-  identical checkpoints through the clock tree and differed in the wires of 421 nets after
-  routing (runs/repro-1.rst). The ECO's routes differ between runs for the same reason.
+  identical checkpoints through the clock tree and differed in the wires of 421 nets after routing
+  (runs/repro-1.rst). The ECO's routes differ between runs for the same reason.
 - The router holds the ECO's fixed nets, which it sees as special nets, to fewer rules than
   regular ones, so the ECO checks every pass with the router's own design-rule check and routes
   the named neighbours again. That check takes about 28 GB, so nothing large may run beside the
   ECO stage.
+- The ECO stage's own log (`build/eco1/flow/final.log`) does not survive: eco/trunk_eco.sh
+  clears `final.*` in its folder as it starts, the log included. Each pass keeps a log of its
+  own (`pass*_*.log`).
+- The committed views equal a rebuild only when the router repeats: release-2 failed the rebuilt
+  check against views from another build, on port capacitances and the SDC reference
+  (runs/release-2.rst).
 - The flow picks one register as the port budgets' reference for both corners, where sign-off
   picks one at each corner, so the flow's hold on the input ports can differ from sign-off's by a
   few picoseconds.
@@ -126,8 +163,8 @@ configuration no longer lists them.
 - Two cases of the specification cannot be driven on purpose from the ports and are not tested: a
   sticky STATUS bit set and cleared in the same ring cycle, and a STATUS read in the cycle the
   status word is renewed.
-- A commit that the core had acknowledged just before a core reset is lost (the specification
-  says so, and the configured bit shows it). The bench's reset sweep sees it at 35 of 84 offsets.
+- A commit that the core had acknowledged just before a core reset is lost (the specification says
+  so, and the configured bit shows it). The bench's reset sweep sees it at 35 of 84 offsets.
 - After a framing error that discards the CTU to the left, column -1 of the next CTU is undefined,
   and the bench compares only the headers of such records. No run produces the case.
 - The pins of a bus are not in bit order along the edge (doc/pins.rst), since the pin placer did
@@ -176,8 +213,7 @@ Hand-off views of release 1.1, with the stage that builds each:
 | Rule reports | `build/eco1/signoff/rules.rpt`, excerpt in runs/release-2.rst | `signoff` (scripts/check_rules.tcl) |
 
 `views/` holds the views of release-2, copied by `make publish-views`; sign-off holds each
-committed view equal to the one just built.
-doc/integration.rst is for the chip integrator.
+committed view equal to the one just built. doc/integration.rst is for the chip integrator.
 
 ## Layout of the repository
 
