@@ -79,7 +79,7 @@ t12     windows 0.28 um                                    build A     1 short l
 t13     windows 0.35 um                                    build A     clean                          4
 t14     as t13, ``-top_routing_layer M6``                  build A     DRT-0510                       stopped
 t15     as t13, ``set_routing_layers -signal M2-M6``       build A     clean                          4
-t16     passes and checks in one session                  build A     418,750 violations, stopped    n/a
+t16     passes and checks in one session                   build A     418,750 violations, stopped    n/a
 t17     each pass and check a run of its own               build A     stopped by the memory limit    n/a
 t18     one pass with two neighbours routed again          build A     clean, 34 nets routed          not checked
 ======= ================================================== =========== ============================== =======================
