@@ -13,7 +13,9 @@ KIT := $(BUILD_DIR)/kit
 VIEWS := $(FLOW)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAGE := scripts/stage.sh
-OPENROAD := openroad -no_init -exit
+# OpenROAD runs with address-space randomisation off: the detailed router and the clock tree
+# stage otherwise part between two runs on the same input at the same thread count (runs/repro-2.rst)
+OPENROAD := setarch $(shell uname -m) -R openroad -no_init -exit
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC := constraints/ccalf_stats_func.sdc constraints/ccalf_stats_shift.sdc
@@ -95,7 +97,8 @@ ECO_VIEWS := $(ECO_FLOW)/views
 eco1-trunk: final
 	@mkdir -p $(ECO_BUILD) && ln -sfn ../kit $(ECO_BUILD)/kit
 	@$(STAGE) $(ECO_FLOW)/final.odb $(FLOW)/final.odb flow/settings.tcl eco/trunk_eco.sh eco/trunk_reroute.tcl \
-	  eco/drc_markers.tcl -- env ECO_START=$(FLOW)/final.odb BUILD_DIR=$(ECO_BUILD) sh eco/trunk_eco.sh
+	  eco/drc_markers.tcl -- env ECO_START=$(FLOW)/final.odb BUILD_DIR=$(ECO_BUILD) OPENROAD="$(OPENROAD)" \
+	  sh eco/trunk_eco.sh
 
 eco1-final: eco1-trunk
 	@$(STAGE) $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.odb.hash flow/stream_gds.py -- \

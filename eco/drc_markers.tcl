@@ -1,8 +1,8 @@
 # The router's design-rule check of a whole layout, and the markers that a start layout lacks
 # Usage: DRC_DB=file.odb DRC_OUT=file.rpt [DRC_BASELINE=start.rpt DRC_NETS=file]
 #        openroad -exit eco/drc_markers.tcl
-#        (with a baseline, the new markers go to DRC_OUT.new and the nets they name are added to
-#        DRC_NETS)
+#        (with a baseline, the new markers go to DRC_OUT.new, and the names of each one's nets are
+#        added to DRC_NETS as a line)
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -38,6 +38,10 @@ set out [open $::env(DRC_OUT).new w]
 foreach marker $new { puts $out $marker }
 close $out
 set names [open $::env(DRC_NETS) a]
-foreach name [dict keys $nets] { puts $names $name }
+foreach marker $new {
+  set line {}
+  foreach source [lindex $marker 1] { lappend line [string range $source 4 end] }
+  puts $names [join $line]
+}
 close $names
 puts "drc: [llength $new] new markers on [dict size $nets] nets"

@@ -1,39 +1,55 @@
 #!/bin/sh
-# Metal-only ECO 1 on release 1.0's final database: route passes and the router's design-rule
-# check of each, every one an OpenROAD run of its own
-# Usage: ECO_START=file.odb BUILD_DIR=build/eco1 sh eco/trunk_eco.sh
-#        (writes $BUILD_DIR/flow/final.odb with its DEF and netlist)
+# Metal-only ECO 1 on release 1.0's final database: route passes, each in groups of trunk nets,
+# and the router's design-rule check of each pass, every one an OpenROAD run of its own
+# Usage: ECO_START=file.odb BUILD_DIR=build/eco1 [OPENROAD=command] sh eco/trunk_eco.sh
+#        (writes $BUILD_DIR/flow/final.odb with its DEF and netlist; OPENROAD as the Makefile
+#        sets it, with address-space randomisation off)
 set -eu
 
 flow=$BUILD_DIR/flow
-openroad="openroad -no_init -exit"
+openroad=${OPENROAD:-setarch $(uname -m) -R openroad -no_init -exit}
 mkdir -p "$flow"
-rm -f "$flow"/final.* "$flow"/pass* "$flow"/extra_nets.txt
+rm -f "$flow"/final.odb "$flow"/final.def "$flow"/final.v "$flow"/final.rpt "$flow"/pass* "$flow"/extra_nets.txt
 touch "$flow/extra_nets.txt"
 
 # Markers of the start, which the ECO must not add to
 DRC_DB=$ECO_START DRC_OUT=$flow/start_drc.rpt $openroad eco/drc_markers.tcl
 
+# One group's route, with a fence of 0.35 um, then 0.42 um, then the guides alone
+route_group() {
+  for reach in 0.35 0.42 none; do
+    log=$flow/pass${1}_g${2}_$reach.log
+    if ECO_START=$3 ECO_RESULT=$flow/pass${1}_g$2.odb ECO_REACH=$reach ECO_GROUP=$2 \
+        ECO_NETS_FILE=$flow/extra_nets.txt $openroad eco/trunk_reroute.tcl > "$log" 2>&1; then
+      grep '^trunk:' "$log"
+      return 0
+    fi
+    grep -q "the route left violations" "$log" || { tail -n 20 "$log"; echo "trunk_eco: pass $1 group $2 stopped"; exit 1; }
+    echo "trunk_eco: pass $1 group $2 with fence $reach left violations"
+  done
+  echo "trunk_eco: pass $1 group $2 left violations with every fence"
+  exit 1
+}
+
 # Passes
 # The router does not hold a special net's shapes to every rule: end-of-line keep-outs and corner
 # spacing against the held nets went unseen in the route and were found by sign-off. So each pass
-# is checked as a whole, and a held net that a new marker names is routed again with the trunk in
-# the next pass, which starts from release 1.0's database again.
+# is checked as a whole, and a held net that a new marker names is routed again in the next pass
+# with the group of the trunk net that the marker names with it. Every pass starts from release
+# 1.0's database again.
 pass=1
 while :; do
-  routed=""
-  for reach in 0.35 0.42 none; do
-    log=$flow/pass${pass}_$reach.log
-    if ECO_RESULT=$flow/pass$pass.odb ECO_REACH=$reach ECO_NETS_FILE=$flow/extra_nets.txt \
-        $openroad eco/trunk_reroute.tcl > "$log" 2>&1; then
-      routed=$reach
-      break
-    fi
-    grep -q "the route left violations" "$log" || { tail -n 20 "$log"; echo "trunk_eco: pass $pass stopped"; exit 1; }
-    echo "trunk_eco: pass $pass with fence $reach left violations"
+  route_group $pass 1 "$ECO_START"
+  groups=$(sed -n 's/^trunk: group 1 of \([0-9]*\),.*/\1/p' "$flow/pass${pass}_g1.rpt")
+  [ -n "$groups" ] || { echo "trunk_eco: no group count in $flow/pass${pass}_g1.rpt"; exit 1; }
+  group=2
+  while [ "$group" -le "$groups" ]; do
+    route_group $pass $group "$flow/pass${pass}_g$((group - 1)).odb"
+    group=$((group + 1))
   done
-  [ -n "$routed" ] || { echo "trunk_eco: pass $pass left violations with every fence"; exit 1; }
-  grep '^trunk:' "$flow/pass${pass}_$routed.log"
+  for kind in odb def v rpt; do
+    cp "$flow/pass${pass}_g$groups.$kind" "$flow/pass$pass.$kind"
+  done
 
   DRC_DB=$flow/pass$pass.odb DRC_OUT=$flow/pass${pass}_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
     DRC_NETS=$flow/extra_nets.txt $openroad eco/drc_markers.tcl | grep '^drc:'
@@ -48,4 +64,4 @@ done
 for kind in odb def v rpt; do
   cp "$flow/pass$pass.$kind" "$flow/final.$kind"
 done
-echo "trunk_eco: pass $pass accepted, $(wc -l < "$flow/extra_nets.txt") nets routed with the trunk"
+echo "trunk_eco: pass $pass accepted in $groups groups, $(wc -l < "$flow/extra_nets.txt") marker lines routed again"

@@ -1,7 +1,8 @@
 # One route pass of metal-only ECO 1: the clock trunk of release 1.0 rerouted on M5 and M6
-# Usage: ECO_START=start.odb ECO_RESULT=pass.odb ECO_REACH=0.35|0.42|none [ECO_NETS_FILE=file]
-#        BUILD_DIR=build/eco1 openroad -exit eco/trunk_reroute.tcl
-#        (eco/trunk_eco.sh runs the passes; ECO_NETS_FILE names more nets to route with the trunk)
+# Usage: ECO_START=start.odb ECO_RESULT=pass.odb ECO_REACH=0.35|0.42|none ECO_GROUP=1..n
+#        [ECO_NETS_FILE=file] BUILD_DIR=build/eco1 openroad -exit eco/trunk_reroute.tcl
+#        (eco/trunk_eco.sh runs the groups and passes; ECO_NETS_FILE names more nets to route with
+#        the first group)
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -61,6 +62,55 @@ foreach clock [dict get $design clocks] {
 if {![llength $trunk]} { error "trunk: no trunk net found" }
 note "trunk: [llength $trunk] trunk nets"
 
+# Groups
+# A wire below M5 that starts at its own pin can run on into the window of another trunk net's
+# pin close by, such as a buffer's input beside its output, and so end beyond the rule's reach
+# of its own pins. So trunk nets whose pins' windows could meet (pins less than 0.9 um apart,
+# twice the widest window of 0.42 um and a blocked strip between them) are routed in different
+# groups, one group a run, each with windows at its own pins only. A group
+# routed in an earlier run is held like every other net; the nets of later groups have no wire
+# and no connection meanwhile. Groups are colored greedily in the order of the nets' names.
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+  foreach bterm [$net getBTerms] { foreach bpin [$bterm getBPins] { lappend boxes [$bpin getBBox] } }
+  return $boxes
+}
+proc box_gap {a b} {
+  return [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+}
+set group_gap [expr {round(0.9 * [$block getDbUnitsPerMicron])}]
+set by_name {}
+foreach net $trunk { dict set by_name [$net getName] $net }
+set group_of {}
+foreach name [lsort -dictionary [dict keys $by_name]] {
+  set net [dict get $by_name $name]
+  set taken {}
+  dict for {other other_group} $group_of {
+    set near 0
+    foreach a [pin_boxes $net] {
+      foreach b [pin_boxes $other] {
+        if {[box_gap $a $b] < $group_gap} { set near 1; break }
+      }
+      if {$near} break
+    }
+    if {$near} { dict set taken $other_group 1 }
+  }
+  set group 1
+  while {[dict exists $taken $group]} { incr group }
+  dict set group_of $net $group
+}
+set group_count [tcl::mathfunc::max {*}[dict values $group_of]]
+set group [expr {[info exists ::env(ECO_GROUP)] ? $::env(ECO_GROUP) : 1}]
+if {$group < 1 || $group > $group_count} { error "trunk: no group $group of $group_count" }
+set group_nets {}
+set later_nets {}
+dict for {net net_group} $group_of {
+  if {$net_group == $group} { lappend group_nets $net }
+  if {$net_group > $group} { lappend later_nets $net }
+}
+note "trunk: group $group of $group_count, [llength $group_nets] nets"
+
 # Routing cells
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
@@ -99,7 +149,7 @@ proc upright {level} { return [expr {[[layer_at $level] getDirection] eq "VERTIC
 set path_cells {}
 set pin_cells {}
 set fence_cells {}
-foreach net $trunk {
+foreach net $group_nets {
   set own_pins {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
@@ -200,11 +250,12 @@ proc wire_shapes {wire} {
 # or M3. So M1 to M4 are blocked, for the length of the route, over every routing cell of the
 # trunk's guides and around its pins, except in a window around each pin. Where the windows of
 # two pins of one net would meet, each stops 0.03 um short of the line midway between them, so
-# that no wire below M5 can join them. A window reaches less far than the rule's half micron,
-# because a wire that starts at its own pin can run on into the window of another net's pin close
-# by, such as a buffer's input beside its output. The blockages go once the route is done.
+# that no wire below M5 can join them, unless a wire from one pin across the other lies within
+# 0.45 um of the first, inside the rule's reach. Only the group's own pins get windows, so that a wire
+# cannot run on into the window of another trunk net's pin close by; a window reaches less far
+# than the rule's half micron. The blockages go once the route is done.
 set pins {}
-foreach net $trunk {
+foreach net $group_nets {
   foreach iterm [$net getITerms] { lappend pins [list [$iterm getBBox] $net] }
   foreach bterm [$net getBTerms] { lappend pins [list [$bterm getBBox] $net] }
 }
@@ -243,6 +294,7 @@ proc build_fence {reach_um} {
   set dbu [$::block getDbUnitsPerMicron]
   set reach [expr {round($reach_um * $dbu)}]
   set split [expr {round(0.03 * $dbu)}]
+  set joined [expr {round(0.45 * $dbu)}]
   set windows {}
   foreach entry $::extra_pins {
     set pin [lindex $entry 0]
@@ -259,6 +311,13 @@ proc build_fence {reach_um} {
       set gap_x [expr {max([$other xMin] - [$pin xMax], [$pin xMin] - [$other xMax])}]
       set gap_y [expr {max([$other yMin] - [$pin yMax], [$pin yMin] - [$other yMax])}]
       if {max($gap_x, $gap_y) >= 2 * $reach || max($gap_x, $gap_y) < 0} continue
+      # Pins close enough to be joined directly within the rule's reach keep their windows
+      if {$gap_x >= $gap_y} {
+        set span [expr {$gap_x + min([$pin xMax] - [$pin xMin], [$other xMax] - [$other xMin])}]
+      } else {
+        set span [expr {$gap_y + min([$pin yMax] - [$pin yMin], [$other yMax] - [$other yMin])}]
+      }
+      if {$span <= $joined} continue
       if {$gap_x >= $gap_y} {
         if {[$other xMin] >= [$pin xMax]} {
           set x1 [expr {min($x1, ([$pin xMax] + [$other xMin]) / 2 - $split)}]
@@ -350,21 +409,55 @@ proc restore_nets {held} {
   return $changed
 }
 
-# Nets routed again: the trunk, and the nets that an earlier pass's check named
+# Nets of later groups: no wire, guides set aside and pins disconnected until their own run
+set deferred {}
+foreach net $later_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  set iterms [$net getITerms]
+  foreach iterm $iterms { $iterm disconnect }
+  lappend deferred [list $net $iterms $guides]
+}
+
+# Nets routed again: the group's trunk nets, and held nets that an earlier pass's check named.
+# Each line of ECO_NETS_FILE names the nets of one design-rule marker that the pass added. The
+# router holds two nets that it routes in one run to all of its rules, but not a net that it
+# routes to a held one, so a held net on such a line is routed again with the group of a trunk
+# net on the same line (the latest, if several; the first group, if none).
 set routed_again {}
-foreach net $trunk { dict set routed_again $net 1 }
+foreach net $group_nets { dict set routed_again $net 1 }
 set extra_pins {}
 if {[info exists ::env(ECO_NETS_FILE)] && [file exists $::env(ECO_NETS_FILE)]} {
+  set extra_group {}
   set names_fd [open $::env(ECO_NETS_FILE)]
-  foreach name [split [read $names_fd] "\n"] {
-    if {$name eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "trunk: no net $name" }
-    if {[dict exists $routed_again $net]} continue
+  foreach line [split [read $names_fd] "\n"] {
+    set nets {}
+    set line_group 1
+    foreach name [regexp -all -inline {\S+} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "trunk: no net $name" }
+      if {[dict exists $group_of $net]} {
+        set line_group [expr {max($line_group, [dict get $group_of $net])}]
+      } else {
+        lappend nets $net
+      }
+    }
+    foreach net $nets {
+      if {[dict exists $extra_group $net]} { set line_group [expr {max($line_group, [dict get $extra_group $net])}] }
+      dict set extra_group $net $line_group
+    }
+  }
+  close $names_fd
+  dict for {net net_group} $extra_group {
+    if {$net_group != $group} continue
     dict set routed_again $net 1
     foreach iterm [$net getITerms] { lappend extra_pins [list [$iterm getBBox] $net] }
   }
-  close $names_fd
 }
 set held [hold_nets $routed_again]
 note "trunk: [dict size $routed_again] nets routed, [llength $held] held as they are"
@@ -390,7 +483,25 @@ source $kit_dir/routing_layers.tcl
 
 set changed [restore_nets $held]
 note "trunk: $changed held nets changed"
-if {$changed || $violations || ![design_is_routed -verbose]} { error "trunk: the route left violations, unrouted nets or changed held nets" }
+foreach entry $deferred {
+  lassign $entry net iterms guides
+  foreach iterm $iterms { $iterm connect $net }
+  foreach guide $guides {
+    lassign $guide layer via_layer x_min y_min x_max y_max term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] 0]
+    if {$term} { $restored setIsConnectedToTerm 1 }
+  }
+}
+set unrouted 0
+dict for {net -} $routed_again {
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$group == $group_count} {
+  set complete [design_is_routed -verbose]
+} else {
+  set complete [expr {$unrouted == 0}]
+}
+if {$changed || $violations || !$complete} { error "trunk: the route left violations, unrouted nets or changed held nets" }
 
 close $report
 write_db $result

@@ -12,12 +12,14 @@ while [ "$1" != "--" ]; do
 done
 shift
 
-# File contents, the tool versions and the thread count decide whether a stage is current
+# File contents, the command, the tool versions and the thread count decide whether a stage is
+# current
 hash=$(
   for input in $inputs; do
     printf '%s ' "$input"
     if [ -f "$input" ]; then sha256sum < "$input"; else echo missing; fi
   done
+  echo "command $*"
   echo "threads ${THREADS:-}"
   yosys -V
   openroad -version

@@ -89,8 +89,14 @@ reason = "reset pins, asynchronous, each into its own domain's reset synchronize
 
 # Faults of the own checks, each damaging the ECO's final layout in the file that its check reads.
 # One damaged layout breaks all three manufacturability rules, and each rule's report is judged on
-# it alone. The trunk rule still fails on the ECO's layout (signoff/pending), so its report has no
-# fault.
+# it alone.
+[[fault]]
+name = "rule_breaks_trunk"
+build = "env BUILD_DIR=build/eco1 timeout 900 openroad -no_init -exit tests/faults/rule_breaks.tcl"
+command = "env BUILD_DIR=build/eco1 CHECK_RULES=trunk sh flow/signoff.sh check_rules"
+says = "violations in build/eco1/flow/final.odb"
+needs = ["build/eco1/flow/final.odb"]
+
 [[fault]]
 name = "rule_breaks_tracks"
 build = "env BUILD_DIR=build/eco1 timeout 900 openroad -no_init -exit tests/faults/rule_breaks.tcl"
