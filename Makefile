@@ -97,7 +97,7 @@ ECO_VIEWS := $(ECO_FLOW)/views
 eco1-trunk: final
 	@mkdir -p $(ECO_BUILD) && ln -sfn ../kit $(ECO_BUILD)/kit
 	@$(STAGE) $(ECO_FLOW)/final.odb $(FLOW)/final.odb flow/settings.tcl eco/trunk_eco.sh eco/trunk_reroute.tcl \
-	  eco/drc_markers.tcl -- env ECO_START=$(FLOW)/final.odb BUILD_DIR=$(ECO_BUILD) OPENROAD="$(OPENROAD)" \
+	  eco/held_nets.tcl eco/hold_branch.tcl eco/drc_markers.tcl -- env ECO_START=$(FLOW)/final.odb BUILD_DIR=$(ECO_BUILD) OPENROAD="$(OPENROAD)" \
 	  sh eco/trunk_eco.sh
 
 eco1-final: eco1-trunk

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Metal-only ECO 1 on release 1.0's final database: route passes, each in groups of trunk nets,
-# and the router's design-rule check of each pass, every one an OpenROAD run of its own
+# the router's design-rule check of each pass, then the hold branches and their check, every one
+# an OpenROAD run of its own
 # Usage: ECO_START=file.odb BUILD_DIR=build/eco1 [OPENROAD=command] sh eco/trunk_eco.sh
 #        (writes $BUILD_DIR/flow/final.odb with its DEF and netlist; OPENROAD as the Makefile
 #        sets it, with address-space randomisation off)
@@ -9,7 +10,8 @@ set -eu
 flow=$BUILD_DIR/flow
 openroad=${OPENROAD:-setarch $(uname -m) -R openroad -no_init -exit}
 mkdir -p "$flow"
-rm -f "$flow"/final.odb "$flow"/final.def "$flow"/final.v "$flow"/final.rpt "$flow"/pass* "$flow"/extra_nets.txt
+rm -f "$flow"/final.odb "$flow"/final.def "$flow"/final.v "$flow"/final.rpt "$flow"/pass* "$flow"/branch* \
+  "$flow"/extra_nets.txt
 touch "$flow/extra_nets.txt"
 
 # Markers of the start, which the ECO must not add to
@@ -61,7 +63,21 @@ while :; do
   pass=$((pass + 1))
 done
 
-for kind in odb def v rpt; do
-  cp "$flow/pass$pass.$kind" "$flow/final.$kind"
-done
 echo "trunk_eco: pass $pass accepted in $groups groups, $(wc -l < "$flow/extra_nets.txt") marker lines routed again"
+
+# Hold branches on the handshake nets into the ring node's synchronizers, checked as a whole too
+ECO_START=$flow/pass$pass.odb ECO_RESULT=$flow/branch.odb $openroad eco/hold_branch.tcl > "$flow/branch.log" 2>&1 ||
+  { tail -n 20 "$flow/branch.log"; echo "trunk_eco: hold branches stopped"; exit 1; }
+grep '^branch:' "$flow/branch.log"
+DRC_DB=$flow/branch.odb DRC_OUT=$flow/branch_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
+  DRC_NETS=$flow/branch_nets.txt $openroad eco/drc_markers.tcl | grep '^drc:'
+if [ "$(wc -l < "$flow/branch_drc.rpt.new")" -ne 0 ]; then
+  cat "$flow/branch_drc.rpt.new"
+  echo "trunk_eco: new design-rule markers after the hold branches"
+  exit 1
+fi
+
+for kind in odb def v rpt; do
+  cp "$flow/branch.$kind" "$flow/final.$kind"
+done
+echo "trunk_eco: done"

@@ -13,7 +13,7 @@ gds = "build/eco1/flow/final.gds"
 start = "build/flow/final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the ECO reroutes only the clock trunk nets, on M5 and M6 with via stacks down to their pins on M1; it routes nothing new above M6, but one trunk net of release 1.0 had a short M7 wire, which goes with it"
+reason = "the ECO reroutes the clock trunk nets on M5 and M6 with via stacks down to their pins on M1, routes again the few held nets that the router's check names beside them, and gives the two handshake nets into the ring node's synchronizers an open branch on M2 to M4 for hold; it routes nothing new above M6, but one trunk net of release 1.0 had a short M7 wire, which goes with it"
 
 [[mode]]
 name = "func"
