@@ -13,8 +13,9 @@ KIT := $(BUILD_DIR)/kit
 VIEWS := $(FLOW)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAGE := scripts/stage.sh
-# OpenROAD runs with address-space randomisation off: the detailed router and the clock tree
-# stage otherwise part between two runs on the same input at the same thread count (runs/repro-2.rst)
+# OpenROAD runs with address-space randomisation off, so that an order taken from memory
+# addresses repeats from run to run: two clean builds had parted in the clock tree and routing
+# stages (runs/repro-1.rst); runs/repro-2.rst compares two builds with it
 OPENROAD := setarch $(shell uname -m) -R openroad -no_init -exit
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])' 2>/dev/null)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
