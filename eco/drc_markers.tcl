@@ -1,7 +1,7 @@
 # The router's design-rule check of a whole layout, and the markers that a start layout lacks
-# Usage: DRC_DB=file.odb DRC_OUT=file.rpt [DRC_BASELINE=start.rpt DRC_NETS=file]
+# Usage: DRC_DB=file.odb DRC_OUT=file.rpt [DRC_BASELINE=start.rpt DRC_NETS=file DRC_PERSIST=file]
 #        openroad -exit eco/drc_markers.tcl
-#        (with a baseline, the new markers go to DRC_OUT.new, and the names of each one's nets are
+#        (with a baseline, the new markers go to DRC_OUT.new, and each one's nets, layer and box are
 #        added to DRC_NETS as a line)
 
 source flow/settings.tcl
@@ -37,11 +37,27 @@ foreach marker $now {
 set out [open $::env(DRC_OUT).new w]
 foreach marker $new { puts $out $marker }
 close $out
+# One line a marker: its nets' names, then its layer and box in um. A line that the file holds
+# already is a marker that came back although its nets were routed together; it goes to
+# DRC_PERSIST too.
+set known {}
+if {[file exists $::env(DRC_NETS)]} {
+  set known_fd [open $::env(DRC_NETS)]
+  foreach line [split [read $known_fd] "\n"] { dict set known $line 1 }
+  close $known_fd
+}
 set names [open $::env(DRC_NETS) a]
+set persist [open [expr {[info exists ::env(DRC_PERSIST)] ? $::env(DRC_PERSIST) : "/dev/null"}] a]
 foreach marker $new {
   set line {}
   foreach source [lindex $marker 1] { lappend line [string range $source 4 end] }
-  puts $names [join $line]
+  if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [lindex $marker 2] -> x0 y0 x1 y1 layer]} {
+    error "drc: unread marker box [lindex $marker 2]"
+  }
+  set line "[join $line] | $layer $x0 $y0 $x1 $y1"
+  if {[dict exists $known $line]} { puts $persist $line }
+  puts $names $line
 }
 close $names
+close $persist
 puts "drc: [llength $new] new markers on [dict size $nets] nets"

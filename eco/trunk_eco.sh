@@ -11,8 +11,8 @@ flow=$BUILD_DIR/flow
 openroad=${OPENROAD:-setarch $(uname -m) -R openroad -no_init -exit}
 mkdir -p "$flow"
 rm -f "$flow"/final.odb "$flow"/final.def "$flow"/final.v "$flow"/final.rpt "$flow"/pass* "$flow"/branch* \
-  "$flow"/extra_nets.txt
-touch "$flow/extra_nets.txt"
+  "$flow"/extra_nets.txt "$flow"/persist_markers.txt
+touch "$flow/extra_nets.txt" "$flow/persist_markers.txt"
 
 # Markers of the start, which the ECO must not add to
 DRC_DB=$ECO_START DRC_OUT=$flow/start_drc.rpt $openroad eco/drc_markers.tcl
@@ -22,7 +22,8 @@ route_group() {
   for reach in 0.35 0.42 none; do
     log=$flow/pass${1}_g${2}_$reach.log
     if ECO_START=$3 ECO_RESULT=$flow/pass${1}_g$2.odb ECO_REACH=$reach ECO_GROUP=$2 \
-        ECO_NETS_FILE=$flow/extra_nets.txt $openroad eco/trunk_reroute.tcl > "$log" 2>&1; then
+        ECO_NETS_FILE=$flow/extra_nets.txt ECO_PERSIST_FILE=$flow/persist_markers.txt \
+        $openroad eco/trunk_reroute.tcl > "$log" 2>&1; then
       grep '^trunk:' "$log"
       return 0
     fi
@@ -37,8 +38,9 @@ route_group() {
 # The router does not hold a special net's shapes to every rule: end-of-line keep-outs and corner
 # spacing against the held nets went unseen in the route and were found by sign-off. So each pass
 # is checked as a whole, and a held net that a new marker names is routed again in the next pass
-# with the group of the trunk net that the marker names with it. Every pass starts from release
-# 1.0's database again.
+# with the group of the trunk net that the marker names with it. A marker that comes back after
+# its nets were routed together is blocked in the next pass. Every pass starts from release 1.0's
+# database again; at most six passes.
 pass=1
 while :; do
   route_group $pass 1 "$ECO_START"
@@ -54,12 +56,13 @@ while :; do
   done
 
   DRC_DB=$flow/pass$pass.odb DRC_OUT=$flow/pass${pass}_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
-    DRC_NETS=$flow/extra_nets.txt $openroad eco/drc_markers.tcl | grep '^drc:'
+    DRC_NETS=$flow/extra_nets.txt DRC_PERSIST=$flow/persist_markers.txt $openroad eco/drc_markers.tcl | grep '^drc:'
   new=$(wc -l < "$flow/pass${pass}_drc.rpt.new")
   [ "$new" -eq 0 ] && break
   cat "$flow/pass${pass}_drc.rpt.new"
-  [ "$pass" -lt 4 ] || { echo "trunk_eco: new design-rule markers after $pass passes"; exit 1; }
+  [ "$pass" -lt 6 ] || { echo "trunk_eco: new design-rule markers after $pass passes"; exit 1; }
   sort -u -o "$flow/extra_nets.txt" "$flow/extra_nets.txt"
+  sort -u -o "$flow/persist_markers.txt" "$flow/persist_markers.txt"
   pass=$((pass + 1))
 done
 

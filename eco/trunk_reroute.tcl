@@ -1,6 +1,7 @@
 # One route pass of metal-only ECO 1: the clock trunk of release 1.0 rerouted on M5 and M6
 # Usage: ECO_START=start.odb ECO_RESULT=pass.odb ECO_REACH=0.35|0.42|none ECO_GROUP=1..n
-#        [ECO_NETS_FILE=file] BUILD_DIR=build/eco1 openroad -exit eco/trunk_reroute.tcl
+#        [ECO_NETS_FILE=file ECO_PERSIST_FILE=file] BUILD_DIR=build/eco1
+#        openroad -exit eco/trunk_reroute.tcl
 #        (eco/trunk_eco.sh runs the groups and passes; ECO_NETS_FILE names more nets to route with
 #        the first group)
 
@@ -360,7 +361,7 @@ if {[info exists ::env(ECO_NETS_FILE)] && [file exists $::env(ECO_NETS_FILE)]} {
   foreach line [split [read $names_fd] "\n"] {
     set nets {}
     set line_group 1
-    foreach name [regexp -all -inline {\S+} $line] {
+    foreach name [regexp -all -inline {\S+} [lindex [split $line "|"] 0]] {
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "trunk: no net $name" }
       if {[dict exists $group_of $net]} {
@@ -384,6 +385,41 @@ if {[info exists ::env(ECO_NETS_FILE)] && [file exists $::env(ECO_NETS_FILE)]} {
 set held [hold_nets $routed_again]
 note "trunk: [dict size $routed_again] nets routed, [llength $held] held as they are"
 
+# Markers that came back
+# The router's check of the whole layout can find a marker between two nets that one run routed
+# together and the router reported clean. Such a marker is blocked in the next pass, in the run
+# of its nets' group: an obstruction over its box, widened by 0.036 um, on its layer.
+proc net_group {net} {
+  if {[dict exists $::group_of $net]} { return [dict get $::group_of $net] }
+  if {[info exists ::extra_group] && [dict exists $::extra_group $net]} { return [dict get $::extra_group $net] }
+  return 1
+}
+set marker_blocks {}
+if {[info exists ::env(ECO_PERSIST_FILE)] && [file exists $::env(ECO_PERSIST_FILE)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set widen [expr {round(0.036 * $dbu)}]
+  set persist_fd [open $::env(ECO_PERSIST_FILE)]
+  foreach line [split [read $persist_fd] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line "|"] names box
+    set line_group 1
+    foreach name [regexp -all -inline {\S+} $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "trunk: no net $name" }
+      set line_group [expr {max($line_group, [net_group $net])}]
+    }
+    if {$line_group != $group} continue
+    lassign [regexp -all -inline {\S+} $box] layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "trunk: no layer $layer_name" }
+    lappend marker_blocks [odb::dbObstruction_create $block $layer \
+      [expr {round($x0 * $dbu) - $widen}] [expr {round($y0 * $dbu) - $widen}] \
+      [expr {round($x1 * $dbu) + $widen}] [expr {round($y1 * $dbu) + $widen}]]
+  }
+  close $persist_fd
+}
+note "trunk: [llength $marker_blocks] markers that came back blocked"
+
 # Incremental route
 # A fence's windows reach 0.35 um beyond the pins. At 0.28 um the router could not clear one
 # short against the fence in 60 iterations on a rebuild of release 1.0. Where a route leaves
@@ -399,7 +435,7 @@ dict for {net -} $routed_again {
 }
 detailed_route -output_drc [file rootname $result]_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
-foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+foreach blockage [concat $blockages $marker_blocks] { odb::dbObstruction_destroy $blockage }
 note "trunk: route with fence $reach_um ([llength $blockages] blockages on M1 to M4), $violations routing violations"
 source $kit_dir/routing_layers.tcl
 
