@@ -323,3 +323,45 @@ first form.
        worked on stale data.
      - eco1 (runs/eco1.rst, t15 to t18); release-2, sign-off's routing and drc checks.
 
+
+Release 1.1 and the ECO's second form
+-------------------------------------
+
+Release 1.1 passed the signoff command with the trunk rule open and hold at +0.16 ps, and its
+release run was not one ``make`` at one commit. Its records and scripts were read again, and the
+ECO was tried on release 1.1's own start (runs/eco1.rst, t19 to t23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 10 34 32 20
+
+   * - No.
+     - Severity
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - 12
+     - serious
+     - Release 1.1 left 4 trunk wires below M5 away from the pins. The router's obstructions are
+       not per net: a window opened at one trunk net's pin let another trunk net, routed in the
+       same run, run through it beyond its own pin's reach (``net3741`` through the window of
+       ``max_length3758/A``).
+     - The ECO routes the trunk in groups of nets whose pins lie at least 0.9 um apart, one run a
+       group, with windows at its own group's pins only; two pins of one net that a direct joint
+       would join within 0.45 um keep their windows whole.
+     - eco1 t20 and t21 (0 wires); the trunk rule on the release build, once it has run.
+   * - 13
+     - serious
+     - The rerouted trunk brought the core clock about 2 ps earlier to the commit handshake's
+       launch register and the ring clock about 1 ps later to the ring node's synchronizer. Hold
+       of that crossing in ``shift`` at FF was +0.16 ps on release 1.1 and -0.023 ps on t21.
+     - The ECO gives the data nets into the commit acknowledge and status request synchronizers
+       an open branch of about 14 um, drawn by the router to a temporary port pin and checked
+       like a pass. A metal-only ECO adds no cell; the two nets are not timed in ``func``.
+     - eco1 t22 and t23 (+5.2 ps on the crossing); sign-off's slack check on the release build,
+       once it has run.
+   * - 14
+     - moderate
+     - The ECO's driver deleted its own stage log as it started (``rm -f final.*``).
+     - It now deletes only the checkpoint, DEF, netlist and report it writes.
+     - the first clean build of the second form, whose ECO stage log is kept.

@@ -422,7 +422,7 @@ Clock trunk on M5 and M6          The global router's clock layers are M5 and M6
                                   clock nets with no register clock pin among their loads, which
                                   leaves out the nets that end at a gate (see below). Metal-only
                                   ECO 1 then reroutes the trunk on M5 and M6 with M1 to M4 blocked
-                                  away from its pins.
+                                  away from its pins, in groups of nets whose pins lie apart.
 Padding of one site               Flops, clock gates and every cell with four or more signal inputs,
                                   found from the cell LEFs, get one site (0.054 um) on each side.
 ================================= ======================================================================
@@ -436,11 +436,21 @@ below M5, and that rule is open. The global router keeps a clock net on the cloc
 when none of its loads is a register clock pin, and a clock gate's CLK pin counts as one, so the
 last trunk net in front of each gate routes partly on M3 and M4. The detailed router also leaves
 short M3 and M4 jogs beside the via stacks of nets that it routes on M5 and M6. A buffer in front
-of every gate moved the first cause but not the second (runs/route-6.rst). Release 1.1 therefore
-reroutes the trunk by a metal-only ECO on release 1.0's database: guides on M5 and M6 alone away
-from the pins, M1 to M4 blocked there for the trunk's route, every other net held as it is. It
-leaves four short stubs where a trunk pin sits beside a pin of another trunk net
-(runs/eco1.rst), so the rule is still open.
+of every gate moved the first cause but not the second (runs/route-6.rst). The hand-off level
+therefore reroutes the trunk by a metal-only ECO on release 1.0's database: guides on M5 and M6
+alone away from the pins, M1 to M4 blocked there for the trunk's route except in a window around
+each pin, every other net held as it is. The trunk nets are routed in groups, so that no net
+routed in a run has a pin within 0.9 um of another's, and each run opens windows at its own
+group's pins only: a wire below M5 then stays within the rule's reach of its own pins. Release
+1.1 routed all trunk nets in one run and kept four stubs that ran into the window of another
+trunk net's pin; the ECO's second form routes them in groups and met the rule on its trial runs
+(runs/eco1.rst).
+
+The rerouted trunk moves clock arrivals by a few picoseconds, and the crossings of the commit
+acknowledge and status request into the ring node's synchronizers, timed in ``shift``, lost
+their hold margin. The ECO cannot add a cell, so it gives each of these two data nets an open
+branch of wire of about 14 um, whose capacitance slows the gate that drives it. Neither net is
+timed in ``func``.
 
 Power grid and IR drop
 ----------------------

@@ -6,10 +6,12 @@ Release 1.0 failed the clock trunk rule with 30 wires below M5 (M2 5.7 um, M3 40
 else: no cell, place, pin or other net. It is the make stage ``eco1-trunk``
 (eco/trunk_reroute.tcl), with its GDS and views after it in ``build/eco1``.
 
-The runs below were made on two starts, release-1's final database (t1 to t5) and build A's
-(t6 to t18), which is release 1.0 rebuilt from a clean clone (runs/repro-1.rst). Each is a scratch
-run of the script as it stood, on 4 to 8 threads. The trunk figures are from
-scripts/check_rules.tcl with its fault list printed in full.
+The runs below were made on three starts: release-1's final database (t1 to t5), build A's
+(t6 to t18), which is release 1.0 rebuilt from a clean clone (runs/repro-1.rst), and release-2's
+release 1.0 database (t19 to t23). Each is a scratch run of the scripts as they stood, on 8
+threads. The trunk figures are from scripts/check_rules.tcl with its fault list printed in full.
+Release 1.1 (runs/release-2.rst) shipped the method of t15 to t18 with 4 wires left; t19 to t23
+led to the method that reaches none.
 
 Causes
 ------
@@ -36,6 +38,21 @@ Causes
 7. The router keeps the layout it read for the rest of the session. A route run after a check in
    the same session (t16) started from stale data and counted 418,750 violations at 28.7 GB, so
    every route and every check is an OpenROAD run of its own.
+8. The router's obstructions are not per net. A window opened at one trunk net's pin is open to
+   every trunk net routed in the same run, so a stub from a pin close by could run into it (cause
+   5). On release-2's start, ``net3741`` joined ``clkload0/A`` and ``max_length3758/Y``, 0.88 um
+   apart, on M2 through the window of ``max_length3758/A``, which belongs to another trunk net.
+9. Windows split between two pins of one net that lie almost together leave no room for two via
+   stacks: ``clkbuf_2_2_0_net3668/Y`` and ``max_length3763/A`` stand 0.036 um apart, and t19's
+   first group ended with a short against the strip between them and one against a held
+   neighbour. A direct joint between such pins lies within the rule's reach anyway.
+10. The rerouted trunk moves clock arrivals by a few picoseconds. On t21 the core clock reached
+    ``u_core_settings.commit_acknowledge_reg`` 2.0 ps earlier than on release 1.0 and the ring
+    clock reached ``u_ring_node.u_sync_commit_acknowledge.meta_reg`` 1.3 ps later, and the
+    crossing of the commit acknowledge missed hold in ``shift`` at FF by 0.023 ps (sign-off's
+    slack check; +3.2 ps on the same start before the ECO). The M5 and M6 routes of the core
+    clock's trunk are faster than release 1.0's on M3 and M4, and the ring clock's delay cells now
+    each climb to M5 and back.
 
 Method
 ------
@@ -51,10 +68,24 @@ Method
   each pin. Where two pins of one net lie close, their windows stop short of each other.
 * The router is limited to M6, so M7 with the top's reserved tracks gets no new wire. Where the
   fenced route leaves violations, a fence of 0.42 um and then the guides alone follow.
+* The trunk nets are routed in groups, one OpenROAD run a group, each with windows at its own
+  pins only (cause 8). Two trunk nets go into different groups when any of their pins lie less
+  than 0.9 um apart, twice the widest window and a strip; the groups are colored greedily in the
+  order of the nets' names. A group routed earlier is held like every other net; the nets of
+  later groups have no wire and no connection meanwhile.
+* Two pins of one net whose direct joint would lie within 0.45 um of one of them keep their
+  windows whole (cause 9).
 * Each pass starts from release 1.0's database and is checked as a whole with the router's own
-  design-rule check. A held net that a marker absent from the start names is routed again with
-  the trunk in the next pass, as a regular net with windows in the fence at its pins; at most
-  four passes (eco/trunk_eco.sh).
+  design-rule check. A held net that a marker absent from the start names is routed again in
+  the next pass, with the group of the trunk net that the same marker names (the first group if
+  none), as a regular net with windows in the fence at its pins; at most four passes
+  (eco/trunk_eco.sh).
+* Hold branches (cause 10; eco/hold_branch.tcl): the two data nets into the ring node's commit
+  acknowledge and status request synchronizers each get an open branch of about 14 um on M2 to
+  M4. The router draws it to a temporary port pin on a free M3 track, which a wire of the pin's
+  shape then replaces, and the result is checked with the router's whole-layout check like a
+  pass. A metal-only ECO adds no cell; the branch's capacitance slows the gate that drives the
+  net. Neither net is timed in ``func``, where the two clocks are asynchronous.
 
 Attempts
 --------
@@ -82,6 +113,14 @@ t15     as t13, ``set_routing_layers -signal M2-M6``       build A     clean    
 t16     passes and checks in one session                   build A     418,750 violations, stopped    n/a
 t17     each pass and check a run of its own               build A     stopped by the memory limit    n/a
 t18     one pass with two neighbours routed again          build A     clean, 34 nets routed          not checked
+t19     groups of nets with pins 1 um apart or more:       release-2   group 1 of 8: 2 violations     n/a
+        8 groups                                                       (cause 9), stopped
+t20     groups at 0.9 um (7), close pins of one net        release-2   every group clean              0
+        joined within reach
+t21     second pass: 3 markers' held nets with their       release-2   every group clean              0
+        trunk net's group
+t22     t21 and hold branches of 8.5 um                    release-2   clean                          0
+t23     t21 and hold branches of 14 um                     release-2   clean                          0
 ======= ================================================== =========== ============================== =======================
 
 In t2 and the first form of t3 the router did not see the held nets' wires at all (M2 shapes in
@@ -125,3 +164,42 @@ at SS and hold +0.8 ps worst at FF in ``shift``, against +3.5 ps on release-1; p
 of 47.6 ps at SS. The hold margin is therefore thinner after the ECO; the new trunk moves the
 clock arrival at some gates by a few picoseconds. Its frozen check failed on that trial because the
 configuration then held M1 to M7; the ECO's configuration now holds the layers from V6 up.
+
+The second series: groups and hold branches
+-------------------------------------------
+
+t19 to t23 start from release-2's release 1.0 database (the start of release 1.1), on which the
+method of t15 to t18 had left the four stubs above.
+
+* t19 colored the 32 trunk nets into 8 groups at a distance of 1 um. The first group's route
+  stopped at 2 violations after 64 iterations: a short of ``clknet_2_2_0_net3668`` against the
+  strip between two of its own pins 0.036 um apart (cause 9) and one against the held net
+  ``net2488`` beside them.
+* t20 colored at 0.9 um (7 groups: 12, 10, 6 nets and four groups of one, the ring clock's
+  stacked delay cells) and kept the windows of close pins of one net whole. Every group routed
+  clean, 14 minutes in all. Trunk rule: 0 wires below M5 away from the pins; wire per layer M2
+  2.6, M3 14.9, M4 13.8, M5 552.0, M6 593.0 um. The router's check of the whole layout found 5
+  markers absent from the start, on 6 nets: three end-of-line keep-outs on M5 between
+  ``net2082`` and ``net3739``, and corner spacings on M3 between ``net3350`` and ``net3740`` and
+  between ``clknet_3_6__leaf_u_corr_array.accumulate_zero_clk_2_1`` and ``net3748``, each a
+  held net against a trunk net (cause 6).
+* t21 ran the second pass: the three held nets with the group of the trunk net on their marker.
+  Every group clean; trunk rule 0 wires (M2 2.4, M3 14.7, M4 14.1, M5 550.1, M6 594.4 um). Its
+  whole-layout check was not run. Sign-off's slack check on it failed on one endpoint of 21,411:
+  hold in ``shift`` at FF, -0.023 ps, from ``u_core_settings.commit_acknowledge_reg`` to
+  ``u_ring_node.u_sync_commit_acknowledge.meta_reg`` (cause 10). The status request's crossing
+  had +2.4 ps.
+* t22 added hold branches of 8.5 um (9.55 and 10.81 um of wire after, against 1.03 and 1.01):
+  the commit acknowledge's hold went to +2.7 ps and the status request's to +7.1 ps.
+* t23 made the branches 14 um (16.77 and 16.46 um of wire). Sign-off's frozen, routing, drc, lvs,
+  slack, clocks, electrical and parasitics checks, run alone on it
+  (``signoff run --only ...``, not a full run): all passed. 0 cells added, removed, resized or
+  moved, 36 nets rerouted; 0 router violations; drc 0 violations in the judged rules; setup
+  +8.1 ps at SS in ``func``, hold +3.2 ps worst (FF, from
+  ``u_luma_store.write_enable[1][0]_reg`` into an SRAM; the same start read +3.2 ps worst before
+  the ECO, runs/release-2.rst), the commit acknowledge's crossing +5.2 ps; port skew of ``clk``
+  19.5 ps of 47.6 ps at SS.
+
+The stage as committed is t21's passes and t23's branches, run on each build's own release 1.0
+database, and blocks a marker that comes back after its nets were routed together (found on the
+first clean build of this form, whose record follows once it has run).

@@ -70,6 +70,21 @@ without a tap and drawings over the cells; no device is extracted.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
+## After release 1.1: the ECO's second form, not yet released
+
+The committed scripts after release 1.1 (commits 767df6e to 4e96e0b) change metal-only ECO 1: the
+trunk nets are routed in groups whose pins lie at least 0.9 um apart, each run with windows at
+its own pins only; the two handshake nets into the ring node's synchronizers get an open branch
+of about 14 um for hold; a marker that comes back after its nets were routed together is blocked
+in the next pass; and every OpenROAD run goes with address-space randomisation off. On release
+1.1's own start its trial runs reached 0 trunk wires below M5 away from the pins and passed
+sign-off's frozen, routing, drc, lvs, slack, clocks, electrical and parasitics checks with hold
++3.2 ps worst (runs/eco1.rst, t19 to t23). The stages through the clock tree repeated byte for
+byte (runs/repro-2.rst). Its release run is under way and not recorded here yet: until it is,
+the hand-off is release 1.1, the committed views are release 1.1's, and a `make signoff` at these
+commits builds the second form, whose views differ from the committed ones. The trunk rule's row
+for the ECO's level has left signoff/pending, and the trunk rule's fault is registered.
+
 ## Release 1.1
 
 Release 1.1 is commit 938fc37, at which the release bars ran; later commits change documents only.
@@ -103,7 +118,7 @@ share and utilization, all on the ECO's layout.
 
 Open, so the block is not fully signed off:
 
-- signoff/pending, `ccalf_stats_eco1.check_rules`: 4 clock trunk wires below M5 away from the
+- The trunk rule (pending for the ECO's level until the second form): 4 clock trunk wires below M5 away from the
   nets' pins, stubs of 0.3 to 1.0 um that start at a trunk pin and run into the reach of another
   trunk net's pin beside it (a buffer's input beside its output, the ring clock's stacked delay
   cells). This was the fourth attempt, and the first that left the tree as it was and changed the
