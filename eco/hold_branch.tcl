@@ -1,6 +1,7 @@
 # Hold branches of metal-only ECO 1: a branch of wire on the data nets into the ring node's
 # handshake synchronizers
-# Usage: ECO_START=in.odb ECO_RESULT=out.odb BUILD_DIR=build/eco1 openroad -exit eco/hold_branch.tcl
+# Usage: ECO_START=in.odb ECO_RESULT=out.odb [ECO_BLOCKS_FILE=file] BUILD_DIR=build/eco1
+#        openroad -exit eco/hold_branch.tcl
 #
 # The rerouted trunk brings the core clock about 2 ps earlier to the registers that launch the
 # commit and status handshakes into the ring clock's domain, and the ring clock about 1 ps later
@@ -214,9 +215,31 @@ set routed {}
 dict for {net -} $nets { dict set routed $net 1 }
 set held [hold_nets $routed]
 note "branch: [dict size $routed] nets routed, [llength $held] held as they are"
+
+# The router does not hold the held nets' shapes to every rule, so the router's check of the
+# whole layout follows each run, and a marker that it finds is blocked in the next run: an
+# obstruction over its box, widened by 0.036 um, on its layer (ECO_BLOCKS_FILE, lines as
+# eco/drc_markers.tcl writes them)
+set marker_blocks {}
+if {[info exists ::env(ECO_BLOCKS_FILE)] && [file exists $::env(ECO_BLOCKS_FILE)]} {
+  set widen [expr {round(0.036 * $dbu)}]
+  set blocks_fd [open $::env(ECO_BLOCKS_FILE)]
+  foreach line [split [read $blocks_fd] "\n"] {
+    if {$line eq ""} continue
+    lassign [regexp -all -inline {\S+} [lindex [split $line "|"] 1]] layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { error "branch: no layer in marker line $line" }
+    lappend marker_blocks [odb::dbObstruction_create $block $layer \
+      [expr {round($x0 * $dbu) - $widen}] [expr {round($y0 * $dbu) - $widen}] \
+      [expr {round($x1 * $dbu) + $widen}] [expr {round($y1 * $dbu) + $widen}]]
+  }
+  close $blocks_fd
+}
+note "branch: [llength $marker_blocks] markers of earlier runs blocked"
 set_routing_layers -signal M2-M4
 detailed_route -output_drc [file rootname $result]_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
+foreach blockage $marker_blocks { odb::dbObstruction_destroy $blockage }
 note "branch: route with $violations routing violations"
 source $kit_dir/routing_layers.tcl
 set changed [restore_nets $held]

@@ -12,7 +12,7 @@ openroad=${OPENROAD:-setarch $(uname -m) -R openroad -no_init -exit}
 mkdir -p "$flow"
 rm -f "$flow"/final.odb "$flow"/final.def "$flow"/final.v "$flow"/final.rpt "$flow"/pass* "$flow"/branch* \
   "$flow"/extra_nets.txt "$flow"/persist_markers.txt
-touch "$flow/extra_nets.txt" "$flow/persist_markers.txt"
+touch "$flow/extra_nets.txt" "$flow/persist_markers.txt" "$flow/branch_markers.txt"
 
 # Markers of the start, which the ECO must not add to
 DRC_DB=$ECO_START DRC_OUT=$flow/start_drc.rpt $openroad eco/drc_markers.tcl
@@ -68,17 +68,21 @@ done
 
 echo "trunk_eco: pass $pass accepted in $groups groups, $(wc -l < "$flow/extra_nets.txt") marker lines routed again"
 
-# Hold branches on the handshake nets into the ring node's synchronizers, checked as a whole too
-ECO_START=$flow/pass$pass.odb ECO_RESULT=$flow/branch.odb $openroad eco/hold_branch.tcl > "$flow/branch.log" 2>&1 ||
-  { tail -n 20 "$flow/branch.log"; echo "trunk_eco: hold branches stopped"; exit 1; }
-grep '^branch:' "$flow/branch.log"
-DRC_DB=$flow/branch.odb DRC_OUT=$flow/branch_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
-  DRC_NETS=$flow/branch_nets.txt $openroad eco/drc_markers.tcl | grep '^drc:'
-if [ "$(wc -l < "$flow/branch_drc.rpt.new")" -ne 0 ]; then
+# Hold branches on the handshake nets into the ring node's synchronizers, checked as a whole too;
+# a marker that a run adds is blocked in the next run, at most four runs
+attempt=1
+while :; do
+  ECO_START=$flow/pass$pass.odb ECO_RESULT=$flow/branch.odb ECO_BLOCKS_FILE=$flow/branch_markers.txt \
+    $openroad eco/hold_branch.tcl > "$flow/branch$attempt.log" 2>&1 ||
+    { tail -n 20 "$flow/branch$attempt.log"; echo "trunk_eco: hold branches stopped"; exit 1; }
+  grep '^branch:' "$flow/branch$attempt.log"
+  DRC_DB=$flow/branch.odb DRC_OUT=$flow/branch_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
+    DRC_NETS=$flow/branch_markers.txt $openroad eco/drc_markers.tcl | grep '^drc:'
+  [ "$(wc -l < "$flow/branch_drc.rpt.new")" -eq 0 ] && break
   cat "$flow/branch_drc.rpt.new"
-  echo "trunk_eco: new design-rule markers after the hold branches"
-  exit 1
-fi
+  [ "$attempt" -lt 4 ] || { echo "trunk_eco: new design-rule markers after $attempt runs of the hold branches"; exit 1; }
+  attempt=$((attempt + 1))
+done
 
 for kind in odb def v rpt; do
   cp "$flow/branch.$kind" "$flow/final.$kind"
