@@ -365,3 +365,17 @@ ECO was tried on release 1.1's own start (runs/eco1.rst, t19 to t23).
      - The ECO's driver deleted its own stage log as it started (``rm -f final.*``).
      - It now deletes only the checkpoint, DEF, netlist and report it writes.
      - the first clean build of the second form, whose ECO stage log is kept.
+   * - 15
+     - moderate
+     - On the first clean build of the second form, the router's check of the whole layout found
+       a corner spacing between two nets that one run had routed together and that the router
+       had reported clean; with every run repeating, the next pass would have repeated it.
+     - A marker that comes back after its nets were routed together is blocked in the next pass
+       by an obstruction over its box, in its nets' group's run; at most six passes.
+     - eco1 t24 and t25 (pass 4 added no marker).
+   * - 16
+     - moderate
+     - The hold branches' first run added two corner spacings against held nets, which the router
+       does not hold to that rule.
+     - The branch runs repeat, up to four times, with the earlier runs' markers blocked.
+     - eco1 t26 (no marker added); t27, the stage's run, had not finished.

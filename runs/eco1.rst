@@ -121,6 +121,13 @@ t21     second pass: 3 markers' held nets with their       release-2   every gro
         trunk net's group
 t22     t21 and hold branches of 8.5 um                    release-2   clean                          0
 t23     t21 and hold branches of 14 um                     release-2   clean                          0
+t24     the stage at 87747d6 on its first clean build      build B1    passes 1 to 3 clean; pass 3's  n/a
+                                                                       marker came back, stopped
+t25     the stage at 4e96e0b: a marker that came back is   build B1    pass 4 clean, 0 new markers;   0 (pass 4)
+        blocked in the next pass                                       hold branches: 2 new markers
+t26     hold branches again with those 2 markers blocked   build B1    clean, 0 new markers           0
+t27     the stage at 312a7a2 (branch runs with blocks)     build B1    running at the end of the      n/a
+                                                                       session
 ======= ================================================== =========== ============================== =======================
 
 In t2 and the first form of t3 the router did not see the held nets' wires at all (M2 shapes in
@@ -200,6 +207,43 @@ method of t15 to t18 had left the four stubs above.
   the ECO, runs/release-2.rst), the commit acknowledge's crossing +5.2 ps; port skew of ``clk``
   19.5 ps of 47.6 ps at SS.
 
-The stage as committed is t21's passes and t23's branches, run on each build's own release 1.0
-database, and blocks a marker that comes back after its nets were routed together (found on the
-first clean build of this form, whose record follows once it has run).
+On the first clean build of the second form
+-------------------------------------------
+
+Build B1 is a clean clone of commit 87747d6 with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record`` on 8 threads from 05:10 (runs/repro-2.rst). Its release 1.0, the ECO's
+start, read 30 trunk wires below M5 (M2 5.7, M3 40.6, M4 96.9 um), and sign-off's slack and
+clocks checks on it (``signoff run signoff/ccalf_stats.toml --only slack,clocks``) gave setup
++14.7 ps at SS and hold +3.5 ps worst. The router's check of it found 472 markers.
+
+* t24: pass 1 left 6 new markers on 8 nets (the same three kinds as t20, and a corner spacing
+  between ``clknet_2_1_0_net3668`` and a clock leaf), pass 2 6 on 7 nets (neighbours of the
+  nets that pass 2 had routed again), pass 3 one: a corner spacing on M2 between
+  ``clknet_3_6__leaf_u_corr_array.accumulate_zero_clk_2_1`` and the scan-enable net
+  ``net3471`` at a flop's SE pin. Pass 2 had routed both nets in one run, and the router had
+  reported that run clean. Every run repeats, so a fourth pass would have repeated the third;
+  the make was stopped in it.
+* t25 (commit 4e96e0b): such a marker is blocked in the next pass, in its nets' group's run, by
+  an obstruction over its box widened by 0.036 um. ``make signoff`` ran again in the same folder;
+  release 1.0's stages were current, and the ECO's passes 1 to 3 gave the same blockage counts,
+  marker counts and marker lists, line for line, as t24's. Pass 4 added no marker (468 against
+  the start's 472). The hold branches then added two corner spacings against held nets
+  (``_00067_`` on M2 and ``_45435_`` on M3, both beside ``_09885_``), and the stage failed.
+* t26: the hold branches run by hand on t25's pass 4 with those two markers blocked: clean, and
+  the router's check found no marker absent from the start. On that layout: the three rule
+  reports pass (trunk: 0 wires below M5 away from the pins; wire per layer M2 2.4, M3 14.6, M4
+  14.3, M5 551.2, M6 595.2 um; 0 of 2,274 M7 shapes on a reserved track; 13,392 padded cells
+  legal), and sign-off's frozen, routing, drc, lvs, slack, clocks, electrical and parasitics
+  checks, run alone on it (``signoff run --only ...``, not a full run), all passed: 0 cells
+  added, removed, resized or moved, 41 nets rerouted; 0 router violations; drc 0 violations in
+  the judged rules; setup +14.6 ps at SS in ``func`` (+14.7 ps on B1's release 1.0); hold +2.4 ps
+  worst, at FF from ``u_luma_store.write_enable[1][0]_reg`` into an SRAM (an estimate through the
+  SRAM's typical view; +3.5 ps worst on B1's release 1.0), the status request's crossing +7.8 ps
+  and the commit acknowledge's not among the ten worst; port skew of ``clk`` 19.8 ps of 47.6 ps
+  at SS; clock-pin slew 39.1 ps at TT.
+* t27 (commit 312a7a2): the branch runs repeat, up to four times, with the earlier runs' markers
+  blocked, and ``make signoff`` ran again in B1's folder from the start of the ECO stage at 09:12.
+  It had not finished when this record was written.
+
+So the ECO as committed reached every target of its own on t26, but no make stage has yet
+written that layout from start to end, and the release bars have not run on it.

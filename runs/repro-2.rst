@@ -41,9 +41,10 @@ stage's content hash now includes its command line, so that such a change reruns
 Repeats with randomisation off
 ------------------------------
 
-A second clean build of release 1.2 did not fit in the session, so the stages were repeated one
-by one against the first clean build of release 1.2 (release-3's build, whose record follows
-once it has run), each from that build's own input checkpoint, on 8 threads:
+A second clean build did not fit in the session, so stages were repeated one by one against
+build B1, the first clean build of the ECO's second form (a fresh clone of commit 87747d6 with an
+empty build folder, runs/eco1.rst t24 to t27), each from that build's own input checkpoint, on 8
+threads:
 
 ============== ========================================================= =======================
 Stage          Repeat                                                     Result
@@ -51,11 +52,16 @@ Stage          Repeat                                                     Result
 synthesis to   CI's clean clone of commit c654e9d (``make ci``, which      ``synth.v``, and
 placement      builds through placement)                                  ``place.odb`` byte for
                                                                           byte, equal
-clock tree     ``flow/cts.tcl`` in a scratch folder from release-3's      ``cts.odb`` byte for
+clock tree     ``flow/cts.tcl`` in a scratch folder from B1's             ``cts.odb`` byte for
                ``place.odb``                                              byte, equal (DPL-0020:
                                                                           18,433 mirrored in
                                                                           both)
-routing        not repeated yet                                           n/a
+routing        not repeated: the stage takes 21 GB, and the ECO's check   n/a
+               of the whole layout beside it 28 GB
+ECO passes     the ECO stage's passes 1 to 3 at commit 4e96e0b against     blockage counts, marker
+1 to 3         the same passes at 87747d6 (their scripts equal), in the    counts and marker
+               same folder from the same release 1.0                       lists equal, line for
+                                                                          line, in the stage logs
 ============== ========================================================= =======================
 
 The clock tree stage is the one that parted between release-2's build and build A in repro-1,

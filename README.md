@@ -72,18 +72,24 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## After release 1.1: the ECO's second form, not yet released
 
-The committed scripts after release 1.1 (commits 767df6e to 4e96e0b) change metal-only ECO 1: the
+The committed scripts after release 1.1 (commits 767df6e to 312a7a2) change metal-only ECO 1: the
 trunk nets are routed in groups whose pins lie at least 0.9 um apart, each run with windows at
-its own pins only; the two handshake nets into the ring node's synchronizers get an open branch
-of about 14 um for hold; a marker that comes back after its nets were routed together is blocked
-in the next pass; and every OpenROAD run goes with address-space randomisation off. On release
-1.1's own start its trial runs reached 0 trunk wires below M5 away from the pins and passed
-sign-off's frozen, routing, drc, lvs, slack, clocks, electrical and parasitics checks with hold
-+3.2 ps worst (runs/eco1.rst, t19 to t23). The stages through the clock tree repeated byte for
-byte (runs/repro-2.rst). Its release run is under way and not recorded here yet: until it is,
-the hand-off is release 1.1, the committed views are release 1.1's, and a `make signoff` at these
-commits builds the second form, whose views differ from the committed ones. The trunk rule's row
-for the ECO's level has left signoff/pending, and the trunk rule's fault is registered.
+its own pins only; a marker of the router's whole-layout check that comes back after its nets
+were routed together is blocked in the next pass; the two handshake nets into the ring node's
+synchronizers get an open branch of about 14 um for hold, run again with new markers blocked;
+and every OpenROAD run goes with address-space randomisation off (runs/eco1.rst, t19 to t27).
+
+On the first clean build of this form (build B1), the ECO's passes reached the trunk rule with 0
+wires below M5 away from the pins, and with the branch's two markers blocked (t26, run by hand on
+that build's last pass) the layout passed the three rule reports and sign-off's frozen, routing,
+drc, lvs, slack, clocks, electrical and parasitics checks run alone (not a full run): 0 cells
+changed, setup +14.6 ps at SS, hold +2.4 ps worst (an estimate through an SRAM), port skew 19.8 ps. The make stage that writes this layout from
+start to end was still running at the end of the session, and the release bars have not run on
+it, so it is not released. Until it is, the hand-off is release 1.1 and the committed views are
+release 1.1's; a `make signoff` at these commits builds the second form, whose views differ from
+the committed ones, so its rebuilt check fails. The stages through the clock tree and the ECO's
+passes repeated exactly in a second run (runs/repro-2.rst); the routing stage was not repeated.
+The trunk rule's row for the ECO's level has left signoff/pending and its fault is registered.
 
 ## Release 1.1
 
@@ -146,28 +152,35 @@ them.
 
 ## Known weaknesses and unchecked items
 
-- The clock trunk rule is open on both levels (signoff/pending). On release 1.1, four stubs of 0.3
-  to 1.0 um below M5 remain, each from a trunk pin into the reach of another trunk net's pin
-  beside it (runs/eco1.rst). Blocked strips between such pins left the router with violations that
-  it could not clear.
+- The clock trunk rule is open on release 1.0 (signoff/pending) and on release 1.1, where four
+  stubs of 0.3 to 1.0 um below M5 remain, each from a trunk pin into the reach of another trunk
+  net's pin beside it (runs/eco1.rst). The ECO's second form meets it, but is not released.
 - The hold margin is thin: +3.5 ps on release 1.0 and +0.16 ps on release 1.1, whose new trunk
-  moves the clock arrival at some gates by a few picoseconds. A metal-only ECO adds no cell, so it
-  could not add margin. The incremental detailed route of release 1.0's timing ECO stopped on flop
+  moves the clock arrival at some gates by a few picoseconds. A metal-only ECO adds no cell; the
+  second form's hold branches, open wires added for their capacitance, gave the commit
+  handshake's crossing its margin back on its trial runs, with a length (14 um) chosen on one
+  layout, not computed from each build's slack. The incremental detailed route of release 1.0's timing ECO stopped on flop
   pins without access points (DRT-1231), so that ECO mends hold by threshold-voltage swaps alone
   and routes nothing unless `ECO_ROUTE=1`.
-- The detailed router does not repeat exactly on 8 threads: two clean builds of release 1.0 had
-  identical checkpoints through the clock tree and differed in the wires of 421 nets after routing
-  (runs/repro-1.rst). The ECO's routes differ between runs for the same reason.
+- Two clean builds of release 1.0 on 8 threads had identical checkpoints through the clock tree
+  and differed in the wires of 421 nets after routing (runs/repro-1.rst). The router alone
+  repeated exactly on one database with and without address randomisation (runs/repro-2.rst), so
+  the cause was not found. Every OpenROAD run now goes with randomisation off; since then the
+  stages through the clock tree and the ECO's passes repeated byte for byte, but the routing
+  stage has not been repeated.
 - The router holds the ECO's fixed nets, which it sees as special nets, to fewer rules than
-  regular ones, so the ECO checks every pass with the router's own design-rule check and routes
-  the named neighbours again. That check takes about 28 GB, so nothing large may run beside the
-  ECO stage.
-- The ECO stage's own log (`build/eco1/flow/final.log`) does not survive: eco/trunk_eco.sh
-  clears `final.*` in its folder as it starts, the log included. Each pass keeps a log of its
-  own (`pass*_*.log`).
-- The committed views equal a rebuild only when the router repeats: release-2 failed the rebuilt
+  regular ones, and reported one marker between two nets that it had routed together as clean,
+  so the ECO checks every pass with the router's own design-rule check, routes the named
+  neighbours again and blocks a marker that comes back. That check takes about 28 GB, so nothing
+  large may run beside the ECO stage, and the second form's stage took about 90 minutes on build
+  B1 (four passes of seven group runs each).
+- In release 1.1 the ECO stage's own log (`build/eco1/flow/final.log`) does not survive:
+  eco/trunk_eco.sh cleared `final.*` in its folder as it started, the log included. The second
+  form clears only the files it writes.
+- The committed views equal a rebuild only when the flow repeats: release-2 failed the rebuilt
   check against views from another build, on port capacitances and the SDC reference
-  (runs/release-2.rst).
+  (runs/release-2.rst). Whether the second form's views repeat between clean builds is not yet
+  shown.
 - The flow picks one register as the port budgets' reference for both corners, where sign-off
   picks one at each corner, so the flow's hold on the input ports can differ from sign-off's by a
   few picoseconds.
