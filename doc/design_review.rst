@@ -363,8 +363,11 @@ ECO was tried on release 1.1's own start (runs/eco1.rst, t19 to t23).
    * - 14
      - moderate
      - The ECO's driver deleted its own stage log as it started (``rm -f final.*``).
-     - It now deletes only the checkpoint, DEF, netlist and report it writes.
-     - the first clean build of the second form, whose ECO stage log is kept.
+     - It now deletes only the checkpoint, DEF, netlist and report it writes. Not enough: the
+       GDS stage after it writes its log under the same name (``final.log``, from
+       ``final.gds``) and overwrites it; the logs of each pass and branch run remain. Not yet
+       fixed, since renaming a stage's log changes its command and reruns it.
+     - build B1 (runs/eco1.rst t27), whose ECO stage log was overwritten so.
    * - 15
      - moderate
      - On the first clean build of the second form, the router's check of the whole layout found

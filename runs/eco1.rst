@@ -126,8 +126,8 @@ t24     the stage at 87747d6 on its first clean build      build B1    passes 1 
 t25     the stage at 4e96e0b: a marker that came back is   build B1    pass 4 clean, 0 new markers;   0 (pass 4)
         blocked in the next pass                                       hold branches: 2 new markers
 t26     hold branches again with those 2 markers blocked   build B1    clean, 0 new markers           0
-t27     the stage at 312a7a2 (branch runs with blocks)     build B1    running at the end of the      n/a
-                                                                       session
+t27     the stage at 312a7a2 (branch runs with blocks)     build B1    4 passes, 2 branch runs,       0
+                                                                       layout equal to t26's
 ======= ================================================== =========== ============================== =======================
 
 In t2 and the first form of t3 the router did not see the held nets' wires at all (M2 shapes in
@@ -243,7 +243,9 @@ clocks checks on it (``signoff run signoff/ccalf_stats.toml --only slack,clocks`
   at SS; clock-pin slew 39.1 ps at TT.
 * t27 (commit 312a7a2): the branch runs repeat, up to four times, with the earlier runs' markers
   blocked, and ``make signoff`` ran again in B1's folder from the start of the ECO stage at 09:12.
-  It had not finished when this record was written.
+  The stage ended at 10:49: passes 1 to 4 as in t25, the first branch run with the same two
+  markers, the second with none. Its ``final.odb`` and DEF equal t26's byte for byte. The GDS and
+  view stages followed; the sign-off had not run when this record was written.
 
-So the ECO as committed reached every target of its own on t26, but no make stage has yet
-written that layout from start to end, and the release bars have not run on it.
+So the ECO stage as committed writes t26's layout, on which the checks above passed; a full
+sign-off and the release bars have not run on it.

@@ -83,9 +83,9 @@ On the first clean build of this form (build B1), the ECO's passes reached the t
 wires below M5 away from the pins, and with the branch's two markers blocked (t26, run by hand on
 that build's last pass) the layout passed the three rule reports and sign-off's frozen, routing,
 drc, lvs, slack, clocks, electrical and parasitics checks run alone (not a full run): 0 cells
-changed, setup +14.6 ps at SS, hold +2.4 ps worst (an estimate through an SRAM), port skew 19.8 ps. The make stage that writes this layout from
-start to end was still running at the end of the session, and the release bars have not run on
-it, so it is not released. Until it is, the hand-off is release 1.1 and the committed views are
+changed, setup +14.6 ps at SS, hold +2.4 ps worst (an estimate through an SRAM), port skew 19.8 ps.
+The ECO's make stage, run again on B1 with the committed scripts, wrote that same layout byte for
+byte (t27). A full sign-off and the release bars have not run on it, so it is not released. Until it is, the hand-off is release 1.1 and the committed views are
 release 1.1's; a `make signoff` at these commits builds the second form, whose views differ from
 the committed ones, so its rebuilt check fails. The stages through the clock tree and the ECO's
 passes repeated exactly in a second run (runs/repro-2.rst); the routing stage was not repeated.
@@ -174,9 +174,10 @@ them.
   neighbours again and blocks a marker that comes back. That check takes about 28 GB, so nothing
   large may run beside the ECO stage, and the second form's stage took about 90 minutes on build
   B1 (four passes of seven group runs each).
-- In release 1.1 the ECO stage's own log (`build/eco1/flow/final.log`) does not survive:
-  eco/trunk_eco.sh cleared `final.*` in its folder as it started, the log included. The second
-  form clears only the files it writes.
+- The ECO stage's own log (`build/eco1/flow/final.log`) does not survive: in release 1.1
+  eco/trunk_eco.sh cleared `final.*` as it started, and in the second form, which clears only
+  what it writes, the GDS stage after it still writes its own log under the same name. The logs
+  of each pass and branch run (`pass*_g*_*.log`, `branch*.log`) remain.
 - The committed views equal a rebuild only when the flow repeats: release-2 failed the rebuilt
   check against views from another build, on port capacitances and the SDC reference
   (runs/release-2.rst). Whether the second form's views repeat between clean builds is not yet
