@@ -85,15 +85,16 @@ that build's last pass) the layout passed the three rule reports and sign-off's 
 drc, lvs, slack, clocks, electrical and parasitics checks run alone (not a full run): 0 cells
 changed, setup +14.6 ps at SS, hold +2.4 ps worst (an estimate through an SRAM), port skew 19.8 ps.
 The ECO's make stage, run again on B1 with the committed scripts, wrote that same layout byte for
-byte (t27). A full sign-off and the release bars have not run on it, so it is not released. Until it is, the hand-off is release 1.1 and the committed views are
-release 1.1's; a `make signoff` at these commits builds the second form, whose views differ from
+byte (t27). A full sign-off and the release bars have not run on it, so it is not released.
+Until it is, the hand-off is release 1.1 and the committed views are release 1.1's; a `make signoff` at these commits builds the second form, whose views differ from
 the committed ones, so its rebuilt check fails. The stages through the clock tree and the ECO's
 passes repeated exactly in a second run (runs/repro-2.rst); the routing stage was not repeated.
 The trunk rule's row for the ECO's level has left signoff/pending and its fault is registered.
 
 ## Release 1.1
 
-Release 1.1 is commit 938fc37, at which the release bars ran; later commits change documents only.
+Release 1.1 is commit 938fc37, at which the release bars ran. Commits up to 5f3761b change
+documents only; later ones change the ECO (the section above).
 It keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of the
 clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4 are
 blocked around them except near their pins, every other net is held as fixed metal, and each pass
