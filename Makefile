@@ -101,8 +101,9 @@ eco1-trunk: final
 	  eco/held_nets.tcl eco/hold_branch.tcl eco/drc_markers.tcl -- env ECO_START=$(FLOW)/final.odb BUILD_DIR=$(ECO_BUILD) OPENROAD="$(OPENROAD)" \
 	  sh eco/trunk_eco.sh
 
+# The GDS stage's log has a name of its own, since the ECO stage's log is final.log
 eco1-final: eco1-trunk
-	@$(STAGE) $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.odb.hash flow/stream_gds.py -- \
+	@STAGE_LOG=$(ECO_FLOW)/final_gds.log $(STAGE) $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.odb.hash flow/stream_gds.py -- \
 	  klayout -zz -r flow/stream_gds.py -rd flow_dir=$(ECO_FLOW) -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP)
 
 eco1-views: eco1-final

@@ -364,10 +364,12 @@ ECO was tried on release 1.1's own start (runs/eco1.rst, t19 to t23).
      - moderate
      - The ECO's driver deleted its own stage log as it started (``rm -f final.*``).
      - It now deletes only the checkpoint, DEF, netlist and report it writes. Not enough: the
-       GDS stage after it writes its log under the same name (``final.log``, from
-       ``final.gds``) and overwrites it; the logs of each pass and branch run remain. Not yet
-       fixed, since renaming a stage's log changes its command and reruns it.
-     - build B1 (runs/eco1.rst t27), whose ECO stage log was overwritten so.
+       GDS stage after it wrote its log under the same name (``final.log``, from
+       ``final.gds``) and overwrote it; the logs of each pass and branch run remain. The GDS
+       stage now logs to ``final_gds.log``: scripts/stage.sh takes the log's name from
+       STAGE_LOG, which is not part of the stage's hash, so no stage reruns for it.
+     - build B1 (runs/eco1.rst t27), whose ECO stage log was overwritten so; the release build
+       of the second form, once it has run.
    * - 15
      - moderate
      - On the first clean build of the second form, the router's check of the whole layout found

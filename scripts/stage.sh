@@ -1,6 +1,8 @@
 #!/bin/sh
 # Runs one flow stage unless the hash of its inputs' contents equals the one stored beside its checkpoint
-# Usage: scripts/stage.sh CHECKPOINT INPUT... -- COMMAND...
+# Usage: [STAGE_LOG=LOG] scripts/stage.sh CHECKPOINT INPUT... -- COMMAND...
+# The log is CHECKPOINT with .log for its extension, or STAGE_LOG where two checkpoints of one
+# folder share a name
 set -eu
 
 checkpoint=$1
@@ -34,7 +36,7 @@ fi
 
 mkdir -p "$(dirname "$checkpoint")"
 rm -f "$stamp"
-log=${checkpoint%.*}.log
+log=${STAGE_LOG:-${checkpoint%.*}.log}
 echo "building $checkpoint (log in $log)"
 if ! "$@" > "$log" 2>&1; then
   tail -n 40 "$log"

@@ -86,8 +86,10 @@ drc, lvs, slack, clocks, electrical and parasitics checks run alone (not a full 
 changed, setup +14.6 ps at SS, hold +2.4 ps worst (an estimate through an SRAM), port skew 19.8 ps.
 The ECO's make stage, run again on B1 with the committed scripts, wrote that same layout byte for
 byte (t27). A full sign-off and the release bars have not run on it, so it is not released.
-Until it is, the hand-off is release 1.1 and the committed views are release 1.1's; a `make signoff` at these commits builds the second form, whose views differ from
-the committed ones, so its rebuilt check fails. The stages through the clock tree and the ECO's
+Until it is, the hand-off is release 1.1. The committed views are now the second form's, as
+build B1 wrote them (its ECO and views stages at 312a7a2, whose scripts these commits keep), so a
+clean `make signoff` passes its rebuilt check only if it repeats B1; release 1.1's views are in
+the history at 938fc37. The stages through the clock tree and the ECO's
 passes repeated exactly in a second run (runs/repro-2.rst); the routing stage was not repeated.
 The trunk rule's row for the ECO's level has left signoff/pending and its fault is registered.
 
@@ -175,10 +177,11 @@ them.
   neighbours again and blocks a marker that comes back. That check takes about 28 GB, so nothing
   large may run beside the ECO stage, and the second form's stage took about 90 minutes on build
   B1 (four passes of seven group runs each).
-- The ECO stage's own log (`build/eco1/flow/final.log`) does not survive: in release 1.1
-  eco/trunk_eco.sh cleared `final.*` as it started, and in the second form, which clears only
-  what it writes, the GDS stage after it still writes its own log under the same name. The logs
-  of each pass and branch run (`pass*_g*_*.log`, `branch*.log`) remain.
+- The ECO stage's own log (`build/eco1/flow/final.log`) did not survive up to release 1.1 and
+  build B1: in release 1.1 eco/trunk_eco.sh cleared `final.*` as it started, and on B1 the GDS
+  stage after it wrote its log under the same name. The GDS stage now logs to
+  `build/eco1/flow/final_gds.log` (scripts/stage.sh takes STAGE_LOG; the log's name is not part
+  of a stage's hash, so no stage reruns for it).
 - The committed views equal a rebuild only when the flow repeats: release-2 failed the rebuilt
   check against views from another build, on port capacitances and the SDC reference
   (runs/release-2.rst). Whether the second form's views repeat between clean builds is not yet
