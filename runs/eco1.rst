@@ -245,7 +245,15 @@ clocks checks on it (``signoff run signoff/ccalf_stats.toml --only slack,clocks`
   blocked, and ``make signoff`` ran again in B1's folder from the start of the ECO stage at 09:12.
   The stage ended at 10:49: passes 1 to 4 as in t25, the first branch run with the same two
   markers, the second with none. Its ``final.odb`` and DEF equal t26's byte for byte. The GDS and
-  view stages followed; the sign-off had not run when this record was written.
+  view stages followed. That make was stopped at the end of a session while it wrote the
+  ``func`` SDC view; ``make eco1-views`` in the same folder then wrote both SDC views again (the
+  LEF and Liberty views were current by their hash). These views were published as the committed
+  ones (commit 90eb558). Their LEF and both SDC views equal release 1.1's byte for byte; the three
+  Liberty views differ in the input pins' capacitances. The SDC views' ``clk`` reference is
+  ``u_cand_dist.copy_error_reg/CLK``, 0.924 ps from the mean arrival, 0.076 ps inside the 1 ps
+  band (the views log's line ``0.076 ps from a change of choice``), so a change of a tenth of a
+  picosecond in that register's arrival would name another; the ``ring_clk`` reference is the
+  register nearest the mean (3.6 ps from it), since none lies within 1 ps.
 
 So the ECO stage as committed writes t26's layout, on which the checks above passed; a full
 sign-off and the release bars have not run on it.

@@ -185,7 +185,10 @@ them.
 - The committed views equal a rebuild only when the flow repeats: release-2 failed the rebuilt
   check against views from another build, on port capacitances and the SDC reference
   (runs/release-2.rst). Whether the second form's views repeat between clean builds is not yet
-  shown.
+  shown. On build B1 the `clk` reference of the SDC views lies 0.076 ps inside the 1 ps band
+  that picks it, and the `ring_clk` reference is simply the register nearest the mean, so a
+  tenth of a picosecond in the tree's arrivals can change the SDC views' text (runs/eco1.rst,
+  t27).
 - The flow picks one register as the port budgets' reference for both corners, where sign-off
   picks one at each corner, so the flow's hold on the input ports can differ from sign-off's by a
   few picoseconds.
