@@ -295,7 +295,10 @@ first form.
        0.85 and 0.83 ps from the mean, 0.15 ps from the edge of the band, and the four SDC views
        were equal.
      - repro-1 (runs/repro-1.rst); release-2, whose rebuilt check failed against views from
-       another build (runs/release-2.rst).
+       another build (runs/release-2.rst); release-3 against build B1, two clean builds of
+       release 1.2's scripts, whose LEF and SDC views were equal byte for byte (the helper's own
+       pick differed, the views' was ``u_cand_dist.copy_error_reg`` in both) and whose rebuilt
+       check passed (runs/repro-3.rst).
    * - 10
      - moderate
      - Two clean builds at 8 threads were not exact repeats (wire length and hold differed in the
@@ -308,8 +311,11 @@ first form.
        mirrored one flop fewer. A single-threaded route would take several hours (not run), so
        the flow keeps 8 threads. The SDC views no longer depend on sub-picosecond differences,
        but the Liberty views' port capacitances follow the routes, so committed views equal
-       only a build that routed the port nets alike.
-     - repro-1 (runs/repro-1.rst).
+       only a build that routed the port nets alike. Later: release-3 and build B1 parted in
+       the routing stage again (336 nets); the stage's part before the detailed route repeats
+       only with pin access on one thread too (finding 17). The Liberty views of the two builds
+       differed only in digits that the rebuilt check does not count, and it passed.
+     - repro-1 (runs/repro-1.rst); repro-3 (runs/repro-3.rst).
    * - 11
      - serious
      - The first form of metal-only ECO 1 held every other net as a special net so that the
@@ -358,8 +364,8 @@ ECO was tried on release 1.1's own start (runs/eco1.rst, t19 to t23).
      - The ECO gives the data nets into the commit acknowledge and status request synchronizers
        an open branch of about 14 um, drawn by the router to a temporary port pin and checked
        like a pass. A metal-only ECO adds no cell; the two nets are not timed in ``func``.
-     - eco1 t22 and t23 (+5.2 ps on the crossing); sign-off's slack check on the release build,
-       once it has run.
+     - eco1 t22 and t23 (+5.2 ps on the crossing); release-3, where the crossing is no longer
+       the worst hold path and the worst is +2.4 ps, into an SRAM (runs/release-3.rst).
    * - 14
      - moderate
      - The ECO's driver deleted its own stage log as it started (``rm -f final.*``).
@@ -368,8 +374,8 @@ ECO was tried on release 1.1's own start (runs/eco1.rst, t19 to t23).
        ``final.gds``) and overwrote it; the logs of each pass and branch run remain. The GDS
        stage now logs to ``final_gds.log``: scripts/stage.sh takes the log's name from
        STAGE_LOG, which is not part of the stage's hash, so no stage reruns for it.
-     - build B1 (runs/eco1.rst t27), whose ECO stage log was overwritten so; the release build
-       of the second form, once it has run.
+     - build B1 (runs/eco1.rst t27), whose ECO stage log was overwritten so; release-3, whose
+       ECO stage log survived (runs/release-3.rst).
    * - 15
      - moderate
      - On the first clean build of the second form, the router's check of the whole layout found
@@ -383,4 +389,19 @@ ECO was tried on release 1.1's own start (runs/eco1.rst, t19 to t23).
      - The hold branches' first run added two corner spacings against held nets, which the router
        does not hold to that rule.
      - The branch runs repeat, up to four times, with the earlier runs' markers blocked.
-     - eco1 t26 (no marker added); t27, the stage's run, had not finished.
+     - eco1 t26 (no marker added) and t27; release-3, whose first branch run left two markers
+       and the second none (runs/release-3.rst).
+   * - 17
+     - moderate
+     - The routing stage does not repeat between clean builds on 8 threads. Release-3 and build
+       B1, from byte-equal clock-tree checkpoints, parted at 80% of the detailed router's first
+       iteration and ended with other wires on 336 nets. The stage cut before its detailed
+       route wrote a different database in each of five runs (8 threads; or 8 for pin access
+       and 1 after it): equal guides, places and terminal order, but lists of object ids with
+       one entry more or less.
+     - Found, not pinned. With the whole session on one thread, pin access included, two runs
+       wrote equal databases; pin access alone on 8 threads also repeated its own output. Running
+       the stage on one thread up to its detailed route is the remedy these runs point to, at
+       about 15 minutes a build; it changes the routing stage and every stage after it, and
+       needs two clean builds to show, so release 1.2 keeps the stage as it was.
+     - repro-3 (runs/repro-3.rst).

@@ -6,9 +6,9 @@ inside. It routes on M1 to M7 and leaves M8 and M9 to the top. The SoC carries t
 one per encoder pipe, which share the register ring. The ports and registers are specified in the
 Staffa-CCALF interface and the internals in the Staffa-CCALF plan.
 
-Figures below name the run that produced them. The hand-off layout is release 1.1, release 1.0's
+Figures below name the run that produced them. The hand-off layout is release 1.2, release 1.0's
 database with its clock trunk rerouted by a metal-only ECO, built and signed off by run
-release-2. Release-1 is release 1.0's final layout; figures that still name route-5 describe an
+release-3. Release-1 is release 1.0's final layout; figures that still name route-5 describe an
 earlier layout and are marked so.
 
 Hand-off views
@@ -114,8 +114,8 @@ belongs to the top, for signal and power alike, across the whole block. The abst
 only over the free tracks of groups without a strap, from 0.048 um beside each reserved track.
 A top wire on a reserved track must therefore have the minimum width of 0.032 um, or it breaks the
 M7 spacing to the block's wires beside it. M8 and M9 belong to the top, and the abstract blocks
-neither. The project's rule check found no block wire on a reserved track in release-2 (0 of
-2,259 M7 shapes).
+neither. The project's rule check found no block wire on a reserved track in release-3 (0 of
+2,271 M7 shapes).
 
 M8 straps of the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -153,22 +153,24 @@ an edge at the pin and builds nothing inside the block. The insertion delay belo
 arrival of the clock at its registers (the SRAM clock pins left out), measured from the pin.
 Every figure of this section depends on the clock tree, which differs between layouts.
 
-Figures of release-2 (release 1.1), from the signoff command's clocks and slack checks in
-``func``. The ECO moved them by no more than 3.3 ps from release-1's (305, 227 and 183 ps of
-``clk`` insertion delay; 18.6, 15.5 and 13.7 ps for its port registers).
+Figures of release-3 (release 1.2), from the signoff command's clocks and slack checks in
+``func``. The ECO moved them by no more than 3 ps from release 1.0's on the same build (305, 227
+and 183 ps of ``clk`` insertion delay; 18.7, 15.5 and 13.7 ps for its port registers).
 
 ==================================================== ========== ========== ==========
 Figure                                               SS         TT         FF
 ==================================================== ========== ========== ==========
-``clk`` insertion delay                              307 ps     228 ps     184 ps
+``clk`` insertion delay                              306 ps     228 ps     184 ps
 ``ring_clk`` insertion delay                         326 ps     240 ps     191 ps
-``clk`` port registers, furthest from the mean       21.9 ps    18.7 ps    17.2 ps
-``ring_clk`` port registers, furthest from the mean  11.2 ps    7.5 ps     5.7 ps
-Worst hold slack inside the block                    15.8 ps    8.5 ps     3.1 ps
+``clk`` port registers, furthest from the mean       19.8 ps    16.9 ps    15.4 ps
+``ring_clk`` port registers, furthest from the mean  11.3 ps    7.6 ps     5.7 ps
+Worst hold slack inside the block                    15.0 ps    7.8 ps     2.4 ps
 ==================================================== ========== ========== ==========
 
 The specification's limit for the port registers is 5% of the period from the mean, which in
 ``func`` is 47.6 ps for ``clk`` and 0.5 ns for ``ring_clk``.
+The worst hold slack at FF is a path into an SRAM's write enable, and an estimate, since the
+SRAMs have a typical timing view only.
 
 Resets
 ------

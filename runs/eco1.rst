@@ -255,5 +255,7 @@ clocks checks on it (``signoff run signoff/ccalf_stats.toml --only slack,clocks`
   picosecond in that register's arrival would name another; the ``ring_clk`` reference is the
   register nearest the mean (3.6 ps from it), since none lies within 1 ps.
 
-So the ECO stage as committed writes t26's layout, on which the checks above passed; a full
-sign-off and the release bars have not run on it.
+So the ECO stage as committed writes t26's layout, on which the checks above passed. The full
+sign-off and the release bars then ran on release-3, a second clean build, whose ECO stage ran
+the same scripts on its own release 1.0 layout (runs/release-3.rst: four passes with 6, 6, 1 and
+0 new markers, two branch runs, SIGNOFF PASS and every own check passing).

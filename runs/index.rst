@@ -19,19 +19,25 @@ route-5    4816605               final       +6.7     0        +5.7      0      
 route-6    tree variants, e1-e6  routed (e1) +4.8     n/a      -5.9      0        0   54,966 routed (e1)
 release-1  806c7c4 to 8191ff3     final       +14.3    0        +3.5      0        0   55,959, 7,718 um2
 repro-1    06c72e5, build A      final       +14.3    n/a      0.0       0        0   55,959 (flow's own view)
-eco1       ECO attempts t1-t18   ECO         +14.3    n/a      +0.8      n/a      0   55,959 (t9 trial)
+eco1       ECO attempts t1-t27   ECO         +14.6    n/a      +2.4      n/a      0   55,959 (t26 trial)
 release-2  807f1b3 to b592146    ECO final   +8.1     0        +0.16     n/a      0   55,957, 7,718 um2
+repro-2    router and stage      n/a         n/a      n/a      n/a       n/a      n/a repeats byte for byte
+           repeats
+release-3  90eb558, one make     ECO final   +14.3    0        +2.4      n/a      0   55,959, 7,718 um2
+repro-3    release-3 against B1  routing     n/a      n/a      n/a       n/a      n/a parts in detailed route
 ========== ===================== =========== ======== ======== ========= ======== === ========================
 
 Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
 `route-2 <route-2.rst>`_, `route-3 <route-3.rst>`_,
 `route-4 <route-4.rst>`_, `route-5 <route-5.rst>`_ (SIGNOFF PASS), `route-6 <route-6.rst>`_,
 `release-1 <release-1.rst>`_ (SIGNOFF PASS, trunk rule open), `repro-1 <repro-1.rst>`_,
-`eco1 <eco1.rst>`_, `release-2 <release-2.rst>`_ (release 1.1; trunk rule open).
+`eco1 <eco1.rst>`_, `release-2 <release-2.rst>`_ (release 1.1; trunk rule open),
+`repro-2 <repro-2.rst>`_, `release-3 <release-3.rst>`_ (release 1.2, SIGNOFF PASS, every own
+check passing), `repro-3 <repro-3.rst>`_.
 
 Route-6's timing is the flow's own view of both modes on extracted parasitics of e1's routed
 layout; release-1's is the signoff command's (SIGNOFF PASS). Repro-1's is the flow's own report
 of its final layout after the ECO stages' swaps; eco1's is the signoff command's slack check
-on attempt t9 alone; release-2's is the signoff command's on the ECO's level. Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
+on attempt t26 alone; release-2's and release-3's are the signoff command's on the ECO's level. Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
 at the fast corner), before its ECO stopped. Route-2's and later runs' are the signoff command's, on the final
 layout, worst over the corners for hold.

@@ -25,7 +25,7 @@ The routed layout, extracted, read +14.3 ps of setup and -0.9 ps of hold in the 
 both modes, against -13.3 ps and -12.4 ps for route-5's routed layout. The clock-slew check
 passed on it at every corner (worst 55.7 ps at SS, 48.7 at TT, 49.1 at FF, against 96.0, 64.1
 and 57.0 on route-5). The trunk rule did not: 30 wires below M5 away from the pins on 32 trunk
-nets (M2 5.7 um, M3 40.7 um, M4 96.4 um, against 1,029 um on M5 and M6)::
+nets (M2 5.7 um, M3 40.7 um, M4 96.4 um, against 828.6 um on M5 and M6)::
 
     net3746: M4 (151.872 55.536) to (173.304 55.560)
     rule trunk: 30 wires below M5 away from the nets' pins

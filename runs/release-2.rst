@@ -92,7 +92,7 @@ Figure                                      release 1.0, this build   release 1.
 =========================================== ========================= =========================
 Trunk wires below M5 away from the pins     30 on release-1           4
 Trunk wire on M2 / M3 / M4, um              5.7 / 40.7 / 96.4 (r-1)   4.1 / 15.5 / 13.4
-Trunk wire on M5 and M6, um                 1,029 (release-1)         1,144
+Trunk wire on M5 and M6, um                 828.6 (release-1)         1,144
 Setup at SS, ``func``                       +10.9 ps                  +8.1 ps
 Setup at TT / FF, ``func``                  +127.0 / +186.9 ps        +130.8 / +190.4 ps
 Hold, worst (FF, ``shift``)                 +3.2 ps                   +0.16 ps

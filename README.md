@@ -8,7 +8,7 @@ block `ccalf_stats` is closed flat on ASAP7 at 1.05 GHz with ten fakeram_256x64 
 
 ![Final layout](runs/final.png)
 
-The picture is the hand-off layout of run release-2, release 1.1 (`make picture-final`): eight
+The picture is the hand-off layout of run release-3, release 1.2 (`make picture-final`): eight
 luma SRAMs in two rows in the west half, the two record SRAMs in the east corners, signal routing
 on M2 to M4 in blue and on M5 and M6 in orange.
 
@@ -17,16 +17,15 @@ on M2 to M4 in blue and on M5 and M6 in orange.
 RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2), core 195.156 x
 150.120 um.
 
-The block is handed off as release 1.1: release 1.0's final database with its clock trunk rerouted
-by metal-only ECO 1 (level `ccalf_stats_eco1`). All figures are from run release-2
-(runs/release-2.rst) on that level: `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an
-empty build folder, which built release 1.0 at commit 807f1b3 and, stopped before its ECO stage
-and fast-forwarded to commit b592146 (ECO scripts and documents only), ran the ECO and the
-sign-off in the same folder. The signoff command gave SIGNOFF FAIL in that run on the rebuilt
-check alone, because the committed views came from another build; with the views published from
-release-2, `signoff run --release` gave **SIGNOFF PASS** (31 checks; not applicable: lock,
-antenna, levels), but the project's clock trunk rule still fails on 4 short wires, so the block is
-**not fully signed off**.
+The block is handed off as release 1.2: release 1.0's final database with its clock trunk rerouted
+by metal-only ECO 1 (level `ccalf_stats_eco1`) in its second form. All figures are from run
+release-3 (runs/release-3.rst) on that level: one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 90eb558 with an empty build folder, which built
+release 1.0 and the ECO and ended with **SIGNOFF PASS** (30 checks; not applicable: lock, antenna,
+levels, record) and every one of the project's own checks passing on the ECO's layout, the three
+manufacturability rules included. The release bars, `signoff run signoff/ccalf_stats_eco1.toml
+--release` on the same build at commit 42ddda8, gave **SIGNOFF PASS** (31 checks, record 16 of 16;
+not applicable: lock, antenna, levels). The block is signed off at release 1.2.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -35,25 +34,25 @@ antenna, levels), but the project's clock trunk rule still fails on 4 short wire
 | Gate-level runs | synthesized and final netlist | 22 of 22 | signoff gatesim |
 | Mutants | 85% of 30 and 70% of 20 more | 96.7% and 100% caught | signoff mutants |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage |
-| Cell count | about 49,000 | 49,659 synthesized, 55,957 placed (45,487 logic cells) | signoff size |
-| Setup at SS, `func` | >= 0 | +8.1 ps (TT +130.8, FF +190.4) | signoff slack (estimate through SRAMs) |
-| Hold, all corners and modes | >= 0 | +0.16 ps worst (FF, `shift`, commit handshake crossing) | signoff slack |
-| Setup at SS, `shift` (200 MHz) | >= 0 | +483.2 ps | signoff slack |
-| Port skew | 5% of the period from the mean | 21.9 of 47.6 ps (SS) | signoff clocks |
-| Clock-pin slew, registers and SRAMs, TT | 60 ps | 39.2 ps | signoff clocks |
-| Clock slew at every tree pin, SS / TT / FF | 60 ps | 55.7 / 46.5 / 43.6 ps | own check |
+| Cell count | about 49,000 | 49,659 synthesized, 55,959 in the final layout (45,487 logic cells) | signoff size |
+| Setup at SS, `func` | >= 0 | +14.3 ps (TT +130.1, FF +188.3) | signoff slack (estimate through SRAMs) |
+| Hold, all corners and modes | >= 0 | +2.4 ps worst (FF, into an SRAM's write enable; an estimate) | signoff slack |
+| Setup at SS, `shift` (200 MHz) | >= 0 | +483.4 ps | signoff slack |
+| Port skew | 5% of the period from the mean | 19.8 of 47.6 ps (SS) | signoff clocks |
+| Clock-pin slew, registers and SRAMs, TT | 60 ps | 39.1 ps | signoff clocks |
+| Clock slew at every tree pin, SS / TT / FF | 60 ps | 55.8 / 46.6 / 43.7 ps | own check |
 | Utilization of the frozen core | 46% at the start | 50.3% final with tree and repair | own check |
-| SLVT share | at most 32% of cells | 12.03% | own check |
+| SLVT share | at most 32% of cells | 12.04% | own check |
 | Scan | 16 chains flushed at 200 MHz | 6,938 of 6,938 flops, pass | own check |
 | Four-state outputs after reset | none unknown | 0 of 438 samples | own check |
-| Reserved M7 tracks | no block wire on them | 0 of 2,259 M7 shapes | own check |
-| Clock trunk on M5 and M6 | no trunk wire below M5 | 4 wires away from the pins (2.4 um); 33.0 um below M5 in all, pin stacks included, of 1,177 um (release-1: 30 wires, 142.8 um), **open** | own check |
+| Reserved M7 tracks | no block wire on them | 0 of 2,271 M7 shapes | own check |
+| Clock trunk on M5 and M6 | no trunk wire below M5 | 0 wires away from the pins; 31.3 um below M5 in all, pin stacks included, of 1,177.7 um (release 1.0: 30 wires, 143.2 um) | own check |
 | Padding | every padded cell legal with one site each side | 13,392 cells, 0 violations | own check |
-| Metal-only ECO | netlist, places, clock tree, pins, outline and layers from V7 up unchanged | 0 cells added, removed, resized or moved; 32 nets rerouted | signoff frozen |
+| Metal-only ECO | netlist, places, clock tree, pins, outline and layers from V7 up unchanged | 0 cells added, removed, resized or moved; 41 nets rerouted | signoff frozen |
 | Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass (below) | signoff routing, drc, lvs |
-| Power | reported | 49.6 mW at TT on the workload, clock 3.3 mW (estimate) | signoff power |
+| Power | reported | 49.5 mW at TT on the workload (estimate) | signoff power |
 | Static IR drop | 2% per rail | 0.70% (estimate) | signoff ir |
-| Registered faults of the own checks | each caught | 10 of 10 | signoff faults |
+| Registered faults of the own checks | each caught | 11 of 11 | signoff faults |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates: timing of paths through
 the SRAMs, power and IR drop.
@@ -61,7 +60,7 @@ the SRAMs, power and IR drop.
 What the drc and lvs checks read: the GDS written by the ECO's GDS stage, with each SRAM as an
 empty cell taken as its LEF pins (the kit has no SRAM layout). The drc check first compares the
 GDS with the database (no wire, via, pin or cell missing or different), then runs the kit's deck
-of 258 rules on 64 of the die's 320 windows. It found 21,124 markers in 14 rules that the kit's
+of 258 rules on 64 of the die's 320 windows. It found 21,130 markers in 14 rules that the kit's
 stock blocks also break (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M1.S.6, M4.S.3, M4.S.4,
 M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2), which it counts but does
 not judge, and no marker in any other rule. The kit has no LVS deck, so the lvs check traces the
@@ -70,75 +69,70 @@ without a tap and drawings over the cells; no device is extracted.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
-## After release 1.1: the ECO's second form, not yet released
+## Release 1.2
 
-The committed scripts after release 1.1 (commits 767df6e to 312a7a2) change metal-only ECO 1: the
-trunk nets are routed in groups whose pins lie at least 0.9 um apart, each run with windows at
-its own pins only; a marker of the router's whole-layout check that comes back after its nets
-were routed together is blocked in the next pass; the two handshake nets into the ring node's
-synchronizers get an open branch of about 14 um for hold, run again with new markers blocked;
-and every OpenROAD run goes with address-space randomisation off (runs/eco1.rst, t19 to t27).
+Release 1.2 is commit 42ddda8. Its scripts, views and configurations are those of commit 90eb558,
+at which release-3's `make signoff` ran; 42ddda8 adds the figures that run recorded
+(runs/signoff.csv), and the release bars ran there on the same build. Later commits change
+documents only.
 
-On the first clean build of this form (build B1), the ECO's passes reached the trunk rule with 0
-wires below M5 away from the pins, and with the branch's two markers blocked (t26, run by hand on
-that build's last pass) the layout passed the three rule reports and sign-off's frozen, routing,
-drc, lvs, slack, clocks, electrical and parasitics checks run alone (not a full run): 0 cells
-changed, setup +14.6 ps at SS, hold +2.4 ps worst (an estimate through an SRAM), port skew 19.8 ps.
-The ECO's make stage, run again on B1 with the committed scripts, wrote that same layout byte for
-byte (t27). A full sign-off and the release bars have not run on it, so it is not released.
-Until it is, the hand-off is release 1.1. The committed views are now the second form's, as
-build B1 wrote them (its ECO and views stages at 312a7a2, whose scripts these commits keep), so a
-clean `make signoff` passes its rebuilt check only if it repeats B1; release 1.1's views are in
-the history at 938fc37. The stages through the clock tree and the ECO's
-passes repeated exactly in a second run (runs/repro-2.rst); the routing stage was not repeated.
-The trunk rule's row for the ECO's level has left signoff/pending and its fault is registered.
+Release 1.2 keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of
+the clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4
+are blocked around them except in a window at each pin, and every other net is held as fixed
+metal. New against release 1.1: the trunk nets are routed in seven groups, one OpenROAD run a
+group, so that no two nets routed together have pins within 0.9 um of each other, and each run
+opens windows only at its own group's pins; each pass is checked with the router's own
+design-rule check against release 1.0's markers, a held neighbour that a new marker names is
+routed again with its trunk net's group, and a marker that comes back after its nets were routed
+together is blocked in the next pass; the data nets into the ring node's commit acknowledge and
+status request synchronizers get an open branch of about 14 um of wire for hold
+(eco/hold_branch.tcl), drawn by the router and checked like a pass; and every OpenROAD run goes
+with address-space randomisation off. On release-3 the ECO took four passes and two branch runs
+(1 h 37 min).
 
-## Release 1.1
+| Figure | Release 1.0 (same build) | Release 1.1 (release-2) | Release 1.2 (release-3) |
+|---|---|---|---|
+| Trunk wires below M5 away from the pins | 30 | 4 | 0 |
+| Trunk wire on M2 / M3 / M4 | 5.7 / 40.6 / 96.9 um | 4.1 / 15.5 / 13.4 um | 2.4 / 14.6 / 14.3 um |
+| Trunk wire on M5 and M6 | 828.2 um | 1,144 um | 1,146 um |
+| Cells added, removed, resized or moved | n/a | 0 | 0 |
+| Nets rerouted (frozen check) | n/a | 32 | 41 |
+| Setup at SS, `func` | +14.3 ps | +8.1 ps | +14.3 ps |
+| Hold, worst | +3.5 ps | +0.16 ps | +2.4 ps (estimate) |
+| Port skew, `clk`, SS | 18.7 ps | 21.9 ps | 19.8 ps |
+| Clock slew at every tree pin, SS / TT / FF | not run | 55.7 / 46.5 / 43.6 ps | 55.8 / 46.6 / 43.7 ps |
+| `clk` insertion delay, SS / TT / FF | 305 / 227 / 183 ps | 307 / 228 / 184 ps | 306 / 228 / 184 ps |
 
-Release 1.1 is commit 938fc37, at which the release bars ran. Commits up to 5f3761b change
-documents only; later ones change the ECO (the section above).
-It keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of the
-clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4 are
-blocked around them except near their pins, every other net is held as fixed metal, and each pass
-is checked with the router's own design-rule check against release 1.0's markers, so that a
-neighbour that the held metal hid from the router is routed again. On release-2 the first pass
-left four new markers against two held neighbours, and the second pass, which routed them again
-with the trunk, left none. The trunk went from 30 wires below M5 to 4, and the wire on M2 to M4
-from 142.8 to 33.0 um.
-
-| Figure | Release 1.0 (release-1) | Release 1.1 (release-2) |
-|---|---|---|
-| Trunk wires below M5 away from the pins | 30 (M2 5.7, M3 40.7, M4 96.4 um in all) | 4 (M2 4.1, M3 15.5, M4 13.4 um in all) |
-| Trunk wire on M5 and M6 | 1,029 um | 1,144 um |
-| Cells added, removed, resized or moved | n/a | 0 |
-| Nets routed again | n/a | 32 trunk nets and 2 neighbours; 32 nets changed by the frozen check's count |
-| Setup at SS, `func` | +14.3 ps | +8.1 ps |
-| Hold, worst | +3.5 ps | +0.16 ps |
-| Port skew, SS | 18.6 ps | 21.9 ps |
-| Clock slew at every tree pin, SS / TT / FF | 55.7 / 48.7 / 49.1 ps | 55.7 / 46.5 / 43.6 ps |
-| `clk` insertion delay, SS / TT / FF | 305 / 227 / 183 ps | 307 / 228 / 184 ps |
+Release 1.0's column is release-3's own release 1.0 layout (its slack and clocks checks and the
+trunk rule, runs/release-3.rst); release 1.1's is release-2's build.
 
 Signed off by the signoff command on the ECO's level: function, coverage and mutants, equivalence,
 crossings, the frozen table, timing in `func` and `shift` at SS, TT and FF with port budgets, skew
 and slew, electrical limits, placement, routing, power grid, IR drop, DRC and LVS as described
-above, the committed views and the registered faults. The project's own checks pass for the
-reserved M7 tracks, padding, clock slew at every tree pin, scan flush, four-state outputs, SLVT
-share and utilization, all on the ECO's layout.
+above, the committed views (rebuilt, against views from another clean build) and the registered
+faults. The project's own checks pass on the ECO's layout: the three manufacturability rules
+(reserved M7 tracks, clock trunk, padding), clock slew at every tree pin, scan flush, four-state
+outputs, SLVT share and utilization. signoff/pending lists only release 1.0's trunk rule, which
+the hand-off level does not carry.
 
-Open, so the block is not fully signed off:
+Open:
 
-- The trunk rule (pending for the ECO's level until the second form): 4 clock trunk wires below M5 away from the
-  nets' pins, stubs of 0.3 to 1.0 um that start at a trunk pin and run into the reach of another
-  trunk net's pin beside it (a buffer's input beside its output, the ring clock's stacked delay
-  cells). This was the fourth attempt, and the first that left the tree as it was and changed the
-  route (runs/eco1.rst).
-- The release run was not one make at one commit (runs/release-2.rst): it built release 1.0 at
-  807f1b3 and ran the ECO and sign-off at b592146, after the ECO's scripts had changed. Its
-  sign-off failed the rebuilt check against views committed from another build; the views were
-  then published from it.
-- The hold margin of release 1.1 is +0.16 ps, on the crossing of the commit handshake in `shift`
-  at FF.
+- The hold margin is +2.4 ps (FF, a path into an SRAM whose timing view is typical only, so an
+  estimate); the commit handshake's crossing, the worst on release 1.0 and 1.1, has its margin
+  from a branch of fixed length (below).
+- The routing stage does not repeat between clean builds (runs/repro-3.rst); the rebuilt check
+  passed, but the layouts of two builds differ in the wires of a few hundred nets.
 - tb/pending: none.
+
+## Release 1.1
+
+Release 1.1 is commit 938fc37 (runs/release-2.rst). Its ECO routed all trunk nets in one run and
+left 4 trunk wires below M5 away from the pins, stubs that ran into the window of another trunk
+net's pin; its hold margin was +0.16 ps. Its release run built release 1.0 at 807f1b3 and ran the
+ECO and the sign-off at b592146 in the same folder; that sign-off failed the rebuilt check against
+views from another build, and the release bars, with the views published from it, gave SIGNOFF
+PASS with the trunk rule in signoff/pending. Its database no longer builds from later commits,
+whose ECO scripts differ; release 1.2 replaces it.
 
 ## Release 1.0
 
@@ -150,45 +144,46 @@ its first ECO stage stopped, continued in the same folder at commit 8191ff3; the
 release 1.0 at e650df8 reproduced its layout in every main figure but failed sign-off's rebuilt
 check on the SDC views, which named another reference register (runs/repro-1.rst); the views now
 name theirs by a rule that does not depend on sub-picosecond differences (Staffa-CCALF plan,
-Modes). The committed views are release 1.1's, so release 1.0's configuration no longer lists
-them.
+Modes). The committed views are the hand-off level's (release 1.2's), so release 1.0's
+configuration does not list them.
 
 ## Known weaknesses and unchecked items
 
-- The clock trunk rule is open on release 1.0 (signoff/pending) and on release 1.1, where four
-  stubs of 0.3 to 1.0 um below M5 remain, each from a trunk pin into the reach of another trunk
-  net's pin beside it (runs/eco1.rst). The ECO's second form meets it, but is not released.
-- The hold margin is thin: +3.5 ps on release 1.0 and +0.16 ps on release 1.1, whose new trunk
-  moves the clock arrival at some gates by a few picoseconds. A metal-only ECO adds no cell; the
-  second form's hold branches, open wires added for their capacitance, gave the commit
-  handshake's crossing its margin back on its trial runs, with a length (14 um) chosen on one
-  layout, not computed from each build's slack. The incremental detailed route of release 1.0's timing ECO stopped on flop
+- The clock trunk rule is open on release 1.0 (signoff/pending, 30 wires) and was on release 1.1
+  (4 stubs); release 1.2 meets it (runs/release-3.rst).
+- The hold margin is thin: +3.5 ps on release 1.0, +0.16 ps on release 1.1, and +2.4 ps on
+  release 1.2 (FF, into an SRAM with a typical view only, so an estimate). A metal-only ECO adds
+  no cell; release 1.2's hold branches, open wires added for their capacitance, give the commit
+  handshake's crossing its margin, with a length (14 um) chosen on one layout, not computed from
+  each build's slack. The incremental detailed route of release 1.0's timing ECO stopped on flop
   pins without access points (DRT-1231), so that ECO mends hold by threshold-voltage swaps alone
   and routes nothing unless `ECO_ROUTE=1`.
-- Two clean builds of release 1.0 on 8 threads had identical checkpoints through the clock tree
-  and differed in the wires of 421 nets after routing (runs/repro-1.rst). The router alone
-  repeated exactly on one database with and without address randomisation (runs/repro-2.rst), so
-  the cause was not found. Every OpenROAD run now goes with randomisation off; since then the
-  stages through the clock tree and the ECO's passes repeated byte for byte, but the routing
-  stage has not been repeated.
+- The routing stage does not repeat between clean builds on 8 threads. Release-3 and build B1
+  had byte-equal checkpoints through the clock tree and equal stage logs up to 70% of the
+  detailed router's first iteration, then differed in the wires of 336 nets (runs/repro-3.rst;
+  repro-1 found 421 for release 1.0). The stage's part before the detailed route, cut off and
+  repeated, wrote a different database each time on 8 threads, and on one thread for global
+  routing and repair alone, but equal databases with the whole session on one thread, pin access
+  included; the router alone repeated from a database read from a file (runs/repro-2.rst). Running
+  the stage on one thread up to its detailed route is the remedy these runs point to; it is not
+  applied, and whether the whole stage then repeats is not shown. Address randomisation is off in
+  every OpenROAD run.
 - The router holds the ECO's fixed nets, which it sees as special nets, to fewer rules than
   regular ones, and reported one marker between two nets that it had routed together as clean,
   so the ECO checks every pass with the router's own design-rule check, routes the named
   neighbours again and blocks a marker that comes back. That check takes about 28 GB, so nothing
-  large may run beside the ECO stage, and the second form's stage took about 90 minutes on build
-  B1 (four passes of seven group runs each).
-- The ECO stage's own log (`build/eco1/flow/final.log`) did not survive up to release 1.1 and
-  build B1: in release 1.1 eco/trunk_eco.sh cleared `final.*` as it started, and on B1 the GDS
-  stage after it wrote its log under the same name. The GDS stage now logs to
-  `build/eco1/flow/final_gds.log` (scripts/stage.sh takes STAGE_LOG; the log's name is not part
-  of a stage's hash, so no stage reruns for it).
-- The committed views equal a rebuild only when the flow repeats: release-2 failed the rebuilt
-  check against views from another build, on port capacitances and the SDC reference
-  (runs/release-2.rst). Whether the second form's views repeat between clean builds is not yet
-  shown. On build B1 the `clk` reference of the SDC views lies 0.076 ps inside the 1 ps band
-  that picks it, and the `ring_clk` reference is simply the register nearest the mean, so a
-  tenth of a picosecond in the tree's arrivals can change the SDC views' text (runs/eco1.rst,
-  t27).
+  large may run beside the ECO stage, and the stage took 1 h 37 min on release-3 (four passes of
+  seven group runs each, and two branch runs).
+- The ECO stage's own log (`build/eco1/flow/final.log`) did not survive in release 1.1 and on
+  build B1, where the GDS stage after it wrote its log under the same name. Since commit 90eb558
+  the GDS stage logs to `build/eco1/flow/final_gds.log`, and release-3's ECO log survived.
+- The committed views come from another clean build (B1) than the release run, and the rebuilt
+  check passed on them: the LEF and SDC views are equal, the Liberty views differ only in digits
+  that the check does not count (runs/repro-3.rst). Release-2 had failed that check on the port
+  capacitances and the SDC reference. The `clk` reference of the SDC views lies 0.08 ps inside
+  the 1 ps band that picks it, and the `ring_clk` reference is simply the register nearest the
+  mean, so a tenth of a picosecond in the tree's arrivals can change the SDC views' text
+  (runs/eco1.rst, t27).
 - The flow picks one register as the port budgets' reference for both corners, where sign-off
   picks one at each corner, so the flow's hold on the input ports can differ from sign-off's by a
   few picoseconds.
@@ -229,13 +224,13 @@ checks, and `signoff run --early` on the placed database.
 | `make` | release 1.0's flow to its final layout and views, then metal-only ECO 1 with its GDS and views |
 | `make views` | release 1.0's flow and views alone, under `build/flow` |
 | `make eco1-trunk`, `eco1-final`, `eco1-views` | the ECO on release 1.0's final database, its GDS, its views, under `build/eco1/flow` |
-| `make signoff` | the flow and the ECO, then the signoff command on `ccalf_stats_eco1` and the project's own checks on the ECO's layout (`flow/signoff.sh`); fails on any failure that signoff/pending does not list; about three and a half hours on 8 threads; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | the flow and the ECO, then the signoff command on `ccalf_stats_eco1` and the project's own checks on the ECO's layout (`flow/signoff.sh`); fails on any failure that signoff/pending does not list; 3 h 28 min on 8 threads in release-3; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make signoff-release1` | the same for release 1.0's final layout alone (signoff/ccalf_stats.toml) |
 | `make publish-views` | copies the ECO's LEF, Liberty and SDC views into `views/` and renews doc/pins.rst |
 | `make place`, `make early` | the flow through placement, and `signoff run --early` on it |
 | `make picture`, `make picture-final` | pictures of the placed and of the hand-off layout |
 
-Hand-off views of release 1.1, with the stage that builds each:
+Hand-off views of release 1.2, with the stage that builds each:
 
 | View | Path | Stage |
 |---|---|---|
@@ -246,10 +241,13 @@ Hand-off views of release 1.1, with the stage that builds each:
 | Liberty, SS / TT / FF | `build/eco1/flow/views/ccalf_stats_{SS,TT,FF}.lib`, committed in `views/` | `eco1-views` (flow/views.tcl) |
 | LEF abstract | `build/eco1/flow/views/ccalf_stats.lef`, committed in `views/` | `eco1-views` (flow/abstract.tcl) |
 | SDC, `func` and `shift` | `build/eco1/flow/views/ccalf_stats_{func,shift}.sdc`, committed in `views/` | `eco1-views` (flow/views.tcl) |
-| Rule reports | `build/eco1/signoff/rules.rpt`, excerpt in runs/release-2.rst | `signoff` (scripts/check_rules.tcl) |
+| Rule reports | `build/eco1/signoff/rules.rpt`, excerpt in runs/release-3.rst | `signoff` (scripts/check_rules.tcl) |
 
-`views/` holds the views of release-2, copied by `make publish-views`; sign-off holds each
-committed view equal to the one just built. doc/integration.rst is for the chip integrator.
+`views/` holds the views of build B1, the first clean build of release 1.2's scripts, copied by
+`make publish-views`; sign-off holds each committed view equal to the one just built, and
+release-3, a second clean build, passed that check. New scripts: scripts/route_cut.sh and
+scripts/db_order_dump.tcl cut the routing stage before its detailed route and dump a database in
+its own order, for the repeat tests of runs/repro-3.rst. doc/integration.rst is for the chip integrator.
 
 ## Layout of the repository
 
@@ -263,6 +261,6 @@ committed view equal to the one just built. doc/integration.rst is for the chip 
 | `eco/` | metal-only ECO 1 on release 1.0's final database |
 | `scripts/` | the project's own checks and helpers of the flow |
 | `signoff/` | sign-off configuration with the specification's locked limits, pending items |
-| `views/` | the committed LEF abstract, Liberty models and SDC of release 1.1 |
+| `views/` | the committed LEF abstract, Liberty models and SDC of release 1.2 |
 | `doc/` | plan (specification), interface, integration notes with the pin table, design review |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
