@@ -323,7 +323,9 @@ or, for a clock with no register that close (the ring clock), the register neare
 Within the band the choice follows the names alone, so it changes only when a register crosses
 the band's edge, and the views stage prints how far the nearest such register is from it. The
 budgets of the views thus stand up to 1 ps from the signed-off ones, well inside the 8 ps of hold
-uncertainty. For example, release 1.0's functional view names
+uncertainty. Release 1.2's views name ``u_cand_dist.copy_error_reg/CLK`` for ``clk`` in both of
+two clean builds (0.92 ps from the mean, 0.08 ps inside the band; runs/repro-3.rst). Earlier,
+release 1.0's functional view named
 ``u_cand_dist.stage_last[3]_reg/CLK`` (0.85 ps from the mean) where the helper had named
 ``u_corr_array.g_lane[11].u_lane.accumulator_one[11]_reg/CLK``.
 
@@ -443,14 +445,15 @@ each pin, every other net held as it is. The trunk nets are routed in groups, so
 routed in a run has a pin within 0.9 um of another's, and each run opens windows at its own
 group's pins only: a wire below M5 then stays within the rule's reach of its own pins. Release
 1.1 routed all trunk nets in one run and kept four stubs that ran into the window of another
-trunk net's pin; the ECO's second form routes them in groups and met the rule on its trial runs
-(runs/eco1.rst).
+trunk net's pin; release 1.2 routes them in groups and meets the rule, with 0 trunk wires below
+M5 away from the pins on run release-3 (runs/eco1.rst, runs/release-3.rst).
 
 The rerouted trunk moves clock arrivals by a few picoseconds, and the crossings of the commit
 acknowledge and status request into the ring node's synchronizers, timed in ``shift``, lost
 their hold margin. The ECO cannot add a cell, so it gives each of these two data nets an open
 branch of wire of about 14 um, whose capacitance slows the gate that drives it. Neither net is
-timed in ``func``.
+timed in ``func``. On release-3 the crossing was no longer the worst hold path; the worst was
++2.4 ps at FF, into an SRAM's write enable.
 
 Power grid and IR drop
 ----------------------

@@ -131,8 +131,8 @@ left 4 trunk wires below M5 away from the pins, stubs that ran into the window o
 net's pin; its hold margin was +0.16 ps. Its release run built release 1.0 at 807f1b3 and ran the
 ECO and the sign-off at b592146 in the same folder; that sign-off failed the rebuilt check against
 views from another build, and the release bars, with the views published from it, gave SIGNOFF
-PASS with the trunk rule in signoff/pending. Its database no longer builds from later commits,
-whose ECO scripts differ; release 1.2 replaces it.
+PASS with the trunk rule in signoff/pending. `make` at later commits builds release 1.2's ECO
+in its place, since their ECO scripts differ; release 1.2 replaces it.
 
 ## Release 1.0
 
