@@ -399,8 +399,11 @@ ECO was tried on release 1.1's own start (runs/eco1.rst, t19 to t23).
        route wrote a different database in each of five runs (8 threads; or 8 for pin access
        and 1 after it): equal guides, places and terminal order, but lists of object ids with
        one entry more or less.
-     - Found, not pinned. With the whole session on one thread, pin access included, two runs
-       wrote equal databases; pin access alone on 8 threads also repeated its own output. Running
+     - Found, not pinned. With the whole session on one thread, pin access included, two pairs
+       of runs wrote equal databases, and one pair then also equal databases after the detailed
+       router's first iteration on 8 threads; pin access alone on 8 threads repeated its own
+       output. The two pairs, run in scratch folders of other path lengths and from other
+       command lines, differ from each other, and which of these moves the result is not known. Running
        the stage on one thread up to its detailed route is the remedy these runs point to, at
        about 15 minutes a build; it changes the routing stage and every stage after it, and
        needs two clean builds to show, so release 1.2 keeps the stage as it was.

@@ -52,11 +52,11 @@ Where it parts
 --------------
 
 The stage was cut before its detailed route and run from release-3's ``cts.odb`` in scratch
-folders, with address-space randomisation off. The runs used a copy of ``flow/route.tcl`` up to
-its ``# Detailed route`` line with ``write_db`` and ``write_guides`` added, made by hand;
+folders, with address-space randomisation off. Runs p, q and r used a copy of ``flow/route.tcl``
+up to its ``# Detailed route`` line with ``write_db`` and ``write_guides`` added, made by hand;
 ``scripts/route_cut.sh`` was written afterwards to make the same copy (modes ``flow``,
-``repair1`` and ``all1`` for the three kinds of run below), and its Tcl equals the hand copies
-but for the output files' names:
+``repair1`` and ``all1``), and its Tcl equals the hand copies but for the output files' names.
+Runs d1 and d2 ran the script itself, with the detailed router's first iteration after the cut:
 
 ==== ================================================ =========================================
 Run  Threads                                          Database written before detailed routing
@@ -68,6 +68,9 @@ q1   8 for pin access, 1 for global route and repair  59,831,043 bytes
 q2   as q1                                            59,831,103 bytes
 r1   1 for the whole session, pin access included     59,831,083 bytes
 r2   as r1, run at the same time as r1                59,831,083 bytes, equal to r1's
+d1   as r1, from ``scripts/route_cut.sh all1``        59,831,063 bytes
+     with ``DRT_ITER=0``
+d2   as d1, started 20 minutes after it               59,831,063 bytes, equal to d1's
 ==== ================================================ =========================================
 
 The guides that each run wrote (``write_guides``) are equal byte for byte, and so are text dumps
@@ -86,7 +89,13 @@ equal databases. q1 and q2 show that the difference does not come from the threa
 routing and repair alone.
 
 r1 and r2, the session on one thread from its start, wrote equal databases (31 minutes each,
-against about 15 for p1). So the part of the session before the detailed route repeats when pin
+against about 15 for p1), and so did d1 and d2. d1 and d2 then ran the detailed router's first
+iteration on 8 threads in the same session, the iteration at whose 80% release-3 and B1 had
+parted: both counted 15,850 violations at its end, their logs' counts are equal line for line,
+and their databases after it are equal byte for byte. The pairs differ from each other (r1
+against d1): they ran in scratch folders whose paths differ in length, with a different script
+path and without the timing wrapper of r1 and r2, and which of these moves the result was not
+tested. The flow's stages name the build folder by the same relative path in every clone. So the part of the session before the detailed route repeats when pin
 access runs on one thread as well, and does not when only global routing and repair do; pin
 access on 8 threads leaves something behind that changes what the later steps write, although
 its own output database repeated.
@@ -94,11 +103,12 @@ its own output database repeated.
 The detailed router itself repeated exactly when it read a database from a file (runs/repro-2.rst,
 three runs). Taken together: the routing stage's session hands the detailed router a database
 that differs from run to run, in lists that none of the flow's figures print, and the router's
-result parts from it. That these lists are what makes the router part is likely but not shown,
-since no detailed route was run from r1's or r2's database.
+result parts from it. With the session on one thread up to the detailed route, the database
+before it and after the router's first iteration repeated in the same folder (d1, d2).
 
 The remedy that these runs point to, not applied: run ``flow/route.tcl`` on one thread up to the
 detailed route (``set_thread_count 1`` at its start, ``set_thread_count $threads`` before
 ``detailed_route``), at a cost of about 15 minutes a build. It changes the routing stage, so
-every later stage reruns, and whether the whole stage then repeats needs two clean builds, which
-did not fit beside the release run; release 1.2 is built with the stage as it was.
+every later stage reruns, and whether the whole stage, all router iterations and the fillers,
+then repeats between two clean builds in two clones is not shown; those builds did not fit
+beside the release run, and release 1.2 is built with the stage as it was.

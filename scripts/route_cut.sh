@@ -4,6 +4,8 @@
 # Usage: scripts/route_cut.sh MODE CTS_ODB KIT_DIR OUT_DIR
 #   MODE flow: threads as flow/route.tcl sets them; repair1: one thread after pin access;
 #   all1: one thread for the whole session
+# With DRT_ITER=N, the detailed router's iterations 0 to N follow on the flow's thread count, and
+# the database after them is written too (drt_cut.odb)
 set -eu
 mode=$1 cts=$2 kit=$3 out=$4
 mkdir -p "$out/flow"
@@ -21,5 +23,9 @@ case $mode in
 esac
 grep -q 'set_thread_count 1' "$script" || [ "$mode" = flow ] || { echo "route_cut: mode $mode not applied"; exit 1; }
 printf 'write_db $flow_dir/grt_cut.odb\nwrite_guides $flow_dir/grt_cut.guide\n' >> "$script"
+if [ -n "${DRT_ITER:-}" ]; then
+  printf 'set_thread_count $threads\ndetailed_route -droute_end_iter %s -verbose 1\nwrite_db $flow_dir/drt_cut.odb\n' "$DRT_ITER" >> "$script"
+fi
 env BUILD_DIR="$out" setarch "$(uname -m)" -R openroad -no_init -exit "$script" > "$out/route_cut.log" 2>&1
 echo "route_cut: $out/flow/grt_cut.odb $(wc -c < "$out/flow/grt_cut.odb") bytes"
+if [ -n "${DRT_ITER:-}" ]; then echo "route_cut: $out/flow/drt_cut.odb $(wc -c < "$out/flow/drt_cut.odb") bytes"; fi

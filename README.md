@@ -164,9 +164,10 @@ configuration does not list them.
   repro-1 found 421 for release 1.0). The stage's part before the detailed route, cut off and
   repeated, wrote a different database each time on 8 threads, and on one thread for global
   routing and repair alone, but equal databases with the whole session on one thread, pin access
-  included; the router alone repeated from a database read from a file (runs/repro-2.rst). Running
-  the stage on one thread up to its detailed route is the remedy these runs point to; it is not
-  applied, and whether the whole stage then repeats is not shown. Address randomisation is off in
+  included, and then, in two such runs, equal databases after the detailed router's first
+  iteration on 8 threads as well. Running the stage on one thread up to its detailed route is the
+  remedy these runs point to; it is not applied, and whether the whole stage then repeats
+  between two clones is not shown. Address randomisation is off in
   every OpenROAD run.
 - The router holds the ECO's fixed nets, which it sees as special nets, to fewer rules than
   regular ones, and reported one marker between two nets that it had routed together as clean,
