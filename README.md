@@ -74,7 +74,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 Release 1.2 is commit 42ddda8. Its scripts, views and configurations are those of commit 90eb558,
 at which release-3's `make signoff` ran; 42ddda8 adds the figures that run recorded
 (runs/signoff.csv), and the release bars ran there on the same build. Later commits change
-documents only.
+documents and a repeat-test script (scripts/route_cut.sh), which no make target runs.
 
 Release 1.2 keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of
 the clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4
