@@ -25,6 +25,7 @@ repro-2    router and stage      n/a         n/a      n/a      n/a       n/a    
            repeats
 release-3  90eb558, one make     ECO final   +14.3    0        +2.4      n/a      0   55,959, 7,718 um2
 repro-3    release-3 against B1  routing     n/a      n/a      n/a       n/a      n/a parts in detailed route
+power-1    release 1.2 measured  ECO final   n/a      n/a      +2.4      n/a      n/a 5,079 hold cells, 49.55 mW
 ========== ===================== =========== ======== ======== ========= ======== === ========================
 
 Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
@@ -33,7 +34,8 @@ Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <rou
 `release-1 <release-1.rst>`_ (SIGNOFF PASS, trunk rule open), `repro-1 <repro-1.rst>`_,
 `eco1 <eco1.rst>`_, `release-2 <release-2.rst>`_ (release 1.1; trunk rule open),
 `repro-2 <repro-2.rst>`_, `release-3 <release-3.rst>`_ (release 1.2, SIGNOFF PASS, every own
-check passing), `repro-3 <repro-3.rst>`_.
+check passing), `repro-3 <repro-3.rst>`_, `power-1 <power-1.rst>`_ (hold cells by class and
+power by group on release 1.2).
 
 Route-6's timing is the flow's own view of both modes on extracted parasitics of e1's routed
 layout; release-1's is the signoff command's (SIGNOFF PASS). Repro-1's is the flow's own report
