@@ -165,3 +165,93 @@ ci-unit:
 	tests/unit/run_ring.sh
 	tests/unit/run_queue.sh
 	scripts/four_state.sh
+
+# Release 2.0 base, in a build folder of its own until it replaces release 1.2: the same RTL,
+# outline and pins, with spare cells, scan chains re-ordered by clock leaf, delay cells for hold,
+# a repeatable routing stage that ends with the trunk on M5 and M6, and Vt recovery
+R2_BUILD := $(BUILD_DIR)/r2
+R2_FLOW := $(R2_BUILD)/flow
+R2_KIT := $(R2_BUILD)/kit
+R2_VIEWS := $(R2_FLOW)/views
+R2_TRUNK := $(R2_BUILD)/trunk
+R2_SETTINGS := flow/settings.tcl flow/r2/settings.tcl
+R2_RUN := env BUILD_DIR=$(R2_BUILD)
+
+.PHONY: r2-synth r2-kit r2-floorplan r2-pdn r2-place r2-cts r2-route r2-eco r2-trunk r2-final r2-views \
+  r2-check-placed r2-check-floorplan signoff-r2
+
+r2-synth:
+	@$(STAGE) $(R2_FLOW)/synth.v $(DESIGN_JSON) $(RTL_FILES) flow/settings.tcl flow/synth.tcl -- \
+	  $(R2_RUN) yosys -c flow/synth.tcl
+
+r2-kit:
+	@$(STAGE) $(R2_KIT)/make_tracks.tcl flow/settings.tcl flow/kit_setup.tcl -- \
+	  $(R2_RUN) tclsh flow/kit_setup.tcl
+
+r2-floorplan: r2-synth r2-kit
+	@$(STAGE) $(R2_FLOW)/floorplan.odb $(R2_FLOW)/synth.v.hash $(R2_KIT)/make_tracks.tcl.hash \
+	  flow/settings.tcl flow/floorplan.tcl $(SDC) -- \
+	  $(R2_RUN) $(OPENROAD) flow/floorplan.tcl
+
+r2-pdn: r2-floorplan
+	@$(STAGE) $(R2_FLOW)/pdn.odb $(R2_FLOW)/floorplan.odb.hash flow/settings.tcl flow/pdn.tcl -- \
+	  $(R2_RUN) $(OPENROAD) flow/pdn.tcl
+
+r2-place: r2-pdn
+	@$(STAGE) $(R2_FLOW)/place.odb $(R2_FLOW)/pdn.odb.hash $(R2_SETTINGS) flow/util.tcl flow/timing.tcl \
+	  flow/r2/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(SDC) -- \
+	  $(R2_RUN) $(OPENROAD) flow/r2/place.tcl
+
+r2-cts: r2-place
+	@$(STAGE) $(R2_FLOW)/cts.odb $(R2_FLOW)/place.odb.hash $(R2_SETTINGS) flow/util.tcl flow/timing.tcl \
+	  flow/r2/cts.tcl flow/scan_reorder.tcl $(SDC) -- \
+	  $(R2_RUN) $(OPENROAD) flow/r2/cts.tcl
+
+r2-route: r2-cts
+	@$(STAGE) $(R2_FLOW)/route.odb $(R2_FLOW)/cts.odb.hash $(R2_SETTINGS) flow/util.tcl flow/timing.tcl \
+	  flow/r2/route.tcl $(SDC) -- \
+	  $(R2_RUN) $(OPENROAD) flow/r2/route.tcl
+
+# Threshold-voltage swaps on the extracted route: release 1.0's first ECO round for hold and
+# setup, then logic cells with slack to spare go to a higher threshold voltage
+r2-eco: r2-route
+	@$(STAGE) $(R2_FLOW)/eco.odb $(R2_FLOW)/route.odb.hash $(R2_SETTINGS) flow/util.tcl flow/timing.tcl \
+	  flow/extract.tcl flow/eco.tcl flow/r2/recover.tcl $(SDC) -- \
+	  sh -c "EXTRACT_DB=$(R2_FLOW)/route.odb EXTRACT_SPEF=$(R2_FLOW)/route.spef $(R2_RUN) $(OPENROAD) flow/extract.tcl && \
+	    ECO_ROUND=1 $(R2_RUN) $(OPENROAD) flow/eco.tcl && \
+	    RECOVER_START=$(R2_FLOW)/eco1.odb RECOVER_SPEF=$(R2_FLOW)/route.spef $(R2_RUN) $(OPENROAD) flow/r2/recover.tcl"
+
+# The clock trunk rerouted on M5 and M6 by the passes of ECO 1, as the last step of routing
+r2-trunk: r2-eco
+	@mkdir -p $(R2_TRUNK) && ln -sfn ../kit $(R2_TRUNK)/kit
+	@$(STAGE) $(R2_TRUNK)/flow/final.odb $(R2_FLOW)/eco.odb.hash flow/settings.tcl eco/trunk_eco.sh \
+	  eco/trunk_reroute.tcl eco/held_nets.tcl eco/drc_markers.tcl -- \
+	  env ECO_START=$(R2_FLOW)/eco.odb BUILD_DIR=$(R2_TRUNK) ECO_HOLD_BRANCHES=0 OPENROAD="$(OPENROAD)" \
+	  sh eco/trunk_eco.sh
+
+r2-final: r2-trunk
+	@$(STAGE) $(R2_FLOW)/final.gds $(R2_TRUNK)/flow/final.odb.hash flow/settings.tcl flow/r2/final.tcl \
+	  flow/stream_gds.py -- \
+	  sh -c "env FINAL_SOURCE=$(R2_TRUNK)/flow/final.odb $(R2_RUN) $(OPENROAD) flow/r2/final.tcl && \
+	    klayout -zz -r flow/stream_gds.py -rd flow_dir=$(R2_FLOW) -rd platform_dir=$(PLATFORM_DIR) -rd top=$(TOP)"
+
+r2-views: r2-final
+	@$(STAGE) $(R2_VIEWS)/$(TOP).lef $(R2_FLOW)/final.gds.hash flow/settings.tcl flow/abstract.tcl -- \
+	  $(R2_RUN) $(OPENROAD) flow/abstract.tcl
+	@for view in SS TT FF func shift; do \
+	  case $$view in func|shift) kind=sdc ;; *) kind=lib ;; esac; \
+	  VIEW=$$view $(STAGE) $(R2_VIEWS)/$(TOP)_$$view.$$kind $(R2_FLOW)/final.gds.hash $(R2_SETTINGS) \
+	    flow/r2/views.tcl $(SDC) -- $(R2_RUN) $(OPENROAD) flow/r2/views.tcl || exit 1; \
+	done
+
+r2-check-placed: r2-place
+	MODE=func $(R2_RUN) $(OPENROAD) scripts/check_placed.tcl
+	MODE=shift $(R2_RUN) $(OPENROAD) scripts/check_placed.tcl
+
+r2-check-floorplan: r2-place
+	$(R2_RUN) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Sign-off of the release 2.0 base on its own level, with the spare-cell check among the own checks
+signoff-r2: r2-views
+	SIGNOFF_CONFIG=signoff/ccalf_stats_r2.toml SIGNOFF_OUT=$(BUILD_DIR)/signoff/ccalf_stats_r2 \
+	  BUILD_DIR=$(R2_BUILD) OWN_CHECKS_EXTRA=spares sh flow/signoff.sh

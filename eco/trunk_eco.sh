@@ -69,20 +69,28 @@ done
 echo "trunk_eco: pass $pass accepted in $groups groups, $(wc -l < "$flow/extra_nets.txt") marker lines routed again"
 
 # Hold branches on the handshake nets into the ring node's synchronizers, checked as a whole too;
-# a marker that a run adds is blocked in the next run, at most four runs
-attempt=1
-while :; do
-  ECO_START=$flow/pass$pass.odb ECO_RESULT=$flow/branch.odb ECO_BLOCKS_FILE=$flow/branch_markers.txt \
-    $openroad eco/hold_branch.tcl > "$flow/branch$attempt.log" 2>&1 ||
-    { tail -n 20 "$flow/branch$attempt.log"; echo "trunk_eco: hold branches stopped"; exit 1; }
-  grep '^branch:' "$flow/branch$attempt.log"
-  DRC_DB=$flow/branch.odb DRC_OUT=$flow/branch_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
-    DRC_NETS=$flow/branch_markers.txt $openroad eco/drc_markers.tcl | grep '^drc:'
-  [ "$(wc -l < "$flow/branch_drc.rpt.new")" -eq 0 ] && break
-  cat "$flow/branch_drc.rpt.new"
-  [ "$attempt" -lt 4 ] || { echo "trunk_eco: new design-rule markers after $attempt runs of the hold branches"; exit 1; }
-  attempt=$((attempt + 1))
-done
+# a marker that a run adds is blocked in the next run, at most four runs. A base that meets hold
+# with cells goes without them (ECO_HOLD_BRANCHES=0).
+if [ "${ECO_HOLD_BRANCHES:-1}" = 0 ]; then
+  for kind in odb def v rpt; do
+    cp "$flow/pass$pass.$kind" "$flow/branch.$kind"
+  done
+  echo "trunk_eco: no hold branches"
+else
+  attempt=1
+  while :; do
+    ECO_START=$flow/pass$pass.odb ECO_RESULT=$flow/branch.odb ECO_BLOCKS_FILE=$flow/branch_markers.txt \
+      $openroad eco/hold_branch.tcl > "$flow/branch$attempt.log" 2>&1 ||
+      { tail -n 20 "$flow/branch$attempt.log"; echo "trunk_eco: hold branches stopped"; exit 1; }
+    grep '^branch:' "$flow/branch$attempt.log"
+    DRC_DB=$flow/branch.odb DRC_OUT=$flow/branch_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
+      DRC_NETS=$flow/branch_markers.txt $openroad eco/drc_markers.tcl | grep '^drc:'
+    [ "$(wc -l < "$flow/branch_drc.rpt.new")" -eq 0 ] && break
+    cat "$flow/branch_drc.rpt.new"
+    [ "$attempt" -lt 4 ] || { echo "trunk_eco: new design-rule markers after $attempt runs of the hold branches"; exit 1; }
+    attempt=$((attempt + 1))
+  done
+fi
 
 for kind in odb def v rpt; do
   cp "$flow/branch.$kind" "$flow/final.$kind"

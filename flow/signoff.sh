@@ -2,13 +2,14 @@
 # Sign-off run of the final layout and the project's own checks on it
 # Usage: sh flow/signoff.sh [KEY...]   (SIGNOFF_CONFIG, SIGNOFF_OUT and BUILD_DIR as the Makefile sets them,
 #        SIGNOFF_JOBS the cores, SIGNOFF_FLAGS more flags such as --record; with keys, only those
-#        own checks run, and any failure fails)
+#        own checks run, and any failure fails; OWN_CHECKS_EXTRA adds the spare-cell check on a
+#        base that has spares)
 set -u
 
 config=${SIGNOFF_CONFIG:-signoff/ccalf_stats.toml}
 out=${SIGNOFF_OUT:-build/signoff/ccalf_stats}
 pending=signoff/pending
-own_keys="check_rules scan_flush four_state slvt utilization clock_slew"
+own_keys="check_rules scan_flush four_state slvt utilization clock_slew spares"
 failed=""
 
 if [ $# -gt 0 ]; then
@@ -20,7 +21,7 @@ if [ $# -gt 0 ]; then
     esac
   done
 else
-  keys="signoff $own_keys"
+  keys="signoff check_rules scan_flush four_state slvt utilization clock_slew ${OWN_CHECKS_EXTRA:-}"
 fi
 
 # Each check runs under its key in signoff/pending, a key without a colon. The checks read the
@@ -70,6 +71,7 @@ check four_state timeout 1200 scripts/four_state.sh
 check slvt timeout 600 openroad -no_init -exit scripts/check_slvt.tcl
 check utilization timeout 600 openroad -no_init -exit scripts/check_utilization.tcl
 check clock_slew clock_slew
+check spares timeout 600 openroad -no_init -exit scripts/check_spares.tcl
 
 # Verdict
 # A failing own check may stand only under its row in signoff/pending, keyed LEVEL.CHECK by the
