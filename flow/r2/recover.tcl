@@ -39,13 +39,14 @@ proc output_pins {inst} {
   }
   return $pins
 }
+# Pin properties come in the SDC's units, ps
 proc pin_slack {pins} {
   set slack 1e30
   foreach pin $pins {
     set value [get_property $pin slack_max]
     if {$value ne "" && $value < $slack} { set slack $value }
   }
-  return [sta::time_sta_ui $slack]
+  return $slack
 }
 set candidates {}
 foreach inst [$block getInsts] {
@@ -65,32 +66,56 @@ foreach inst [$block getInsts] {
 puts "recover: [llength $candidates] LVT and SLVT logic cells"
 
 # Swaps
-# Each cell goes to RVT, or an SLVT cell to LVT, where its worst slack afterwards is still above
-# the recovery slack and its output slews inside the repair's margin. The slack is read again
-# before each swap, since earlier swaps on the same paths have used some of it.
+# Every candidate whose worst slack is above the recovery slack goes to RVT, and an SLVT cell
+# with half that slack to LVT, all at once. Paths that then fall under the setup floor give their
+# swapped cells back, a round at a time, as do cells whose output slews past the repair's margin.
+# Cell-by-cell swaps with a timing update each took over 20 minutes without ending.
+set floor [expr {min($setup_before, $recovery_setup_margin)}]
 set slew_limit [expr {320.0 * (100 - $slew_margin) / 100}]
 set swapped {}
 set counts {}
-foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-  set inst [lindex $candidate 0]
+foreach candidate $candidates {
+  lassign $candidate inst slack
   set master [$inst getMaster]
-  set pins [output_pins $inst]
-  if {[pin_slack $pins] < $recovery_min_slack} continue
   set from [expr {[string match *_SL [$master getName]] ? "SL" : "L"}]
-  foreach vt [expr {$from eq "SL" ? {R L} : {R}}] {
-    set target [twin $master $vt]
-    if {$target eq "NULL"} continue
-    $inst swapMaster $target
-    set slew 0
-    foreach pin $pins { set slew [expr {max($slew, [sta::time_sta_ui [get_property $pin slew_max]])}] }
-    if {[pin_slack $pins] >= $recovery_min_slack - $recovery_setup_margin && $slew <= $slew_limit} {
-      lappend swapped [list $inst $master]
-      dict incr counts "$from->$vt"
-      break
-    }
-    $inst swapMaster $master
+  if {$slack >= $recovery_min_slack} {
+    set vt R
+  } elseif {$from eq "SL" && $slack >= $recovery_min_slack / 2.0} {
+    set vt L
+  } else {
+    continue
   }
+  set target [twin $master $vt]
+  if {$target eq "NULL"} continue
+  $inst swapMaster $target
+  dict set swapped $inst [list $master "$from->$vt"]
 }
+puts "recover: [dict size $swapped] cells swapped"
+
+proc give_back {inst} {
+  if {![dict exists $::swapped $inst]} { return 0 }
+  $inst swapMaster [lindex [dict get $::swapped $inst] 0]
+  dict unset ::swapped $inst
+  return 1
+}
+for {set round 1} {$round <= 30} {incr round} {
+  set returned 0
+  foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      incr returned [give_back [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+    }
+  }
+  dict for {inst entry} $swapped {
+    foreach pin [output_pins $inst] {
+      if {[get_property $pin slew_max] > $slew_limit} { incr returned [give_back $inst]; break }
+    }
+  }
+  puts [format "recover: round %d, %d cells given back, setup %.1f ps" $round $returned [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {!$returned} break
+}
+dict for {inst entry} $swapped { dict incr counts [lindex $entry 1] }
 puts "recover: swaps $counts"
 
 # Undo where the design as a whole lost its margins
@@ -99,12 +124,8 @@ set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "recover: after the swaps setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
   $setup_after $hold_after $electrical_after]
-if {$setup_after < min($setup_before, $recovery_setup_margin) || $hold_after < $hold_before ||
-    $electrical_after > $electrical_before} {
-  foreach entry [lreverse $swapped] {
-    lassign $entry inst master
-    $inst swapMaster $master
-  }
+if {$setup_after < $floor || $hold_after < $hold_before || $electrical_after > $electrical_before} {
+  dict for {inst entry} $swapped { $inst swapMaster [lindex $entry 0] }
   puts "recover: all swaps undone"
 }
 
