@@ -212,14 +212,14 @@ r2-route: r2-cts
 	  flow/r2/route.tcl $(SDC) -- \
 	  $(R2_RUN) $(OPENROAD) flow/r2/route.tcl
 
-# Threshold-voltage swaps on the extracted route: release 1.0's first ECO round for hold and
-# setup, then logic cells with slack to spare go to a higher threshold voltage
+# Threshold-voltage swaps on the extracted route, setup then hold, then logic cells with slack to
+# spare go to a higher threshold voltage
 r2-eco: r2-route
 	@$(STAGE) $(R2_FLOW)/eco.odb $(R2_FLOW)/route.odb.hash $(R2_SETTINGS) flow/util.tcl flow/timing.tcl \
-	  flow/extract.tcl flow/eco.tcl flow/r2/recover.tcl $(SDC) -- \
+	  flow/extract.tcl flow/r2/eco.tcl flow/r2/recover.tcl $(SDC) -- \
 	  sh -c "EXTRACT_DB=$(R2_FLOW)/route.odb EXTRACT_SPEF=$(R2_FLOW)/route.spef $(R2_RUN) $(OPENROAD) flow/extract.tcl && \
-	    ECO_ROUND=1 $(R2_RUN) $(OPENROAD) flow/eco.tcl && \
-	    RECOVER_START=$(R2_FLOW)/eco1.odb RECOVER_SPEF=$(R2_FLOW)/route.spef $(R2_RUN) $(OPENROAD) flow/r2/recover.tcl"
+	    $(R2_RUN) $(OPENROAD) flow/r2/eco.tcl && \
+	    RECOVER_START=$(R2_FLOW)/swaps.odb RECOVER_SPEF=$(R2_FLOW)/route.spef $(R2_RUN) $(OPENROAD) flow/r2/recover.tcl"
 
 # The clock trunk rerouted on M5 and M6 by the passes of ECO 1, as the last step of routing
 r2-trunk: r2-eco
