@@ -24,6 +24,16 @@ proc note {line} {
 note "trunk: from $start"
 source eco/held_nets.tcl
 
+# Spare cells are dont_touch, and a held net's pins are disconnected for the route, which such a
+# cell refuses (ODB-0370). The flag is lifted for the run and set again before the write.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
+
 # Trunk nets
 # As the trunk rule defines them: from each clock port through buffers to the nets that end at a
 # clock gate's CLK.
@@ -461,6 +471,7 @@ if {$group == $group_count} {
 }
 if {$changed || $violations || !$complete} { error "trunk: the route left violations, unrouted nets or changed held nets" }
 
+foreach inst $untouchable { $inst setDoNotTouch 1 }
 close $report
 write_db $result
 write_def [file rootname $result].def
