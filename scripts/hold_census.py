@@ -26,7 +26,7 @@ class CensusError(Exception):
     pass
 
 
-def read_rows(path, columns):
+def read_rows(path, columns, empty_ok=False):
     """Rows of a tab-separated table as dicts, with the '#' lines apart."""
     try:
         with open(path) as table:
@@ -43,7 +43,7 @@ def read_rows(path, columns):
         if len(words) != len(columns):
             raise CensusError(f"{path}: line {number} has {len(words)} fields, not {len(columns)}")
         rows.append(dict(zip(columns, words)))
-    if not rows:
+    if not rows and not empty_ok:
         raise CensusError(f"{path}: no rows")
     return notes, rows
 
@@ -75,8 +75,9 @@ def pin_class(pin, master):
 def read_layout(names):
     """The cells of each checkpoint, and master, area and reached pins of the last one's."""
     stages = []
-    for label, path in names:
-        _, rows = read_rows(path, NAMES_COLUMNS)
+    # A checkpoint ahead of any hold repair may hold none; the final layout may not
+    for index, (label, path) in enumerate(names):
+        _, rows = read_rows(path, NAMES_COLUMNS, empty_ok=index < len(names) - 1)
         stages.append((label, {row["cell"] for row in rows}))
     layout = names[-1][1]
     cells = {}

@@ -48,7 +48,8 @@ for stage in $stages layout; do
   database=$build/flow/$stage.odb
   [ "$stage" = layout ] && database=$layout
   [ -f "$database" ] || fail "$database not found"
-  MODE=names CENSUS_DB=$database CENSUS_OUT=$work/names_$stage.tsv \
+  early=$([ "$stage" = layout ] && echo 0 || echo 1)
+  CENSUS_EARLY=$early MODE=names CENSUS_DB=$database CENSUS_OUT=$work/names_$stage.tsv \
     run "$work/logs/names_$stage.log" openroad -no_init -exit scripts/hold_census.tcl
   names+=(--names "$stage=$work/names_$stage.tsv")
 done

@@ -82,7 +82,8 @@ if {$mode eq "names"} {
     foreach load $loads { row [$inst getName] [$master getName] $area {*}$load }
     incr cells
   }
-  if {$cells == 0} { fail "no hold cells in $database" }
+  # A checkpoint ahead of any hold repair has none; the final layout must have some
+  if {$cells == 0 && !([info exists ::env(CENSUS_EARLY)] && $::env(CENSUS_EARLY))} { fail "no hold cells in $database" }
   close_table
   puts "hold census: $cells hold cells of $database in $out_file"
   exit 0
