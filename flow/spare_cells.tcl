@@ -99,6 +99,7 @@ for {set step 0} {$step < 100} {incr step} {
 }
 set pitch $best_pitch
 set points [spare_grid $pitch]
+if {[llength $points] == 0} { error "spares: no grid point clear of the SRAMs" }
 puts [format "spares: %d logic cells, %d clusters of %d cells on a %.2f um grid" \
   $logic_cells [llength $points] [llength $order] [expr {$pitch / [$block getDbUnitsPerMicron]}]]
 

@@ -78,8 +78,10 @@ proc clock_branch {inst} {
 
 # Setup
 # Each pass takes the worst path of every endpoint under the margin and swaps one cell of it to
-# the next faster threshold, the first in path order where the endpoint gains and the cell's own hold
-# slack stays above the hold margin or where it was.
+# the next faster threshold, the first in path order where the endpoint gains, the design's worst
+# setup does not fall, and the cell's own hold slack stays above the hold margin or where it was.
+# On the second build, a swap that passed the endpoint's test left the session reading -1021 ps of
+# setup that a fresh read of the database did not show.
 set setup_swaps 0
 for {set pass 0} {$pass < 40} {incr pass} {
   set work {}
@@ -100,8 +102,10 @@ for {set pass 0} {$pass < 40} {incr pass} {
       set pin [output_pin $inst]
       if {$pin eq ""} continue
       set hold_floor [expr {min([pin_slack $pin min], $eco_hold_margin)}]
+      set worst_before [worst max]
       $inst swapMaster $faster
-      if {[pin_slack $end_pin max] > $before + 0.1 && [pin_slack $pin min] >= $hold_floor} {
+      if {[pin_slack $end_pin max] > $before + 0.1 && [pin_slack $pin min] >= $hold_floor &&
+          [worst max] >= $worst_before - 0.5} {
         incr changed
         break
       }

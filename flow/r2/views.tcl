@@ -39,13 +39,15 @@ if {$view in {func shift}} {
   # by name whose arrival lies within a band of the mean. A register whose offset lies within
   # reference_guard_ps of the band's edge could cross it on noise, so the band is the narrowest of
   # 1, 1.5, 2 ... 5 ps for which the chosen register lies that far inside the band and every
-  # register ahead of it by name that far outside.
+  # register ahead of it by name that far outside. A spare flop is never the reference, since an
+  # ECO may take it.
   set reference_guard_ps 0.5
   foreach {label pin} [array get ::clock_arrival::chosen] {
     set clock [lindex [split $label ,] 0]
     lassign [::clock_arrival::measure $clock] name pins means
     set offsets {}
     foreach register [dict keys $pins] {
+      if {[string match spare_* [sta::get_full_name $register]]} continue
       set rising [::clock_arrival::at_vertex [lindex [$register vertices] 0] rise 1]
       if {![dict exists $rising $clock]} continue
       set offset 0

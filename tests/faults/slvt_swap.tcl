@@ -9,7 +9,7 @@ set db [ord::get_db]
 set swapped 0
 set index 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem vt]} continue
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem vt]} continue
   if {[incr index] % 5 >= 2} continue
   set twin [$db findMaster ${stem}SL]
   if {$twin eq "NULL"} continue
