@@ -490,6 +490,115 @@ The ring domain's flops form the tail of one chain, behind a lockup latch that h
 core bit for half a cycle across the two clock trees. No chain ends on a synchronizer's first
 stage, so a first stage never drives a port.
 
+Release 2.0 base
+----------------
+
+Release 2.0 rebuilds the base layers from the frozen RTL, with the same floorplan, outline, pins
+and power grid, to give back hold cells, area and power, and to meet the trunk rule and hold
+within the flow. Its flow is ``flow/r2/``, built in ``build/r2`` by ``make signoff-r2`` and signed
+off on the level ``ccalf_stats_r2``. The choices below follow from the figures of release 1.2's
+layout in runs/power-1.rst.
+
+Scan order by clock net
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.2 no hop between two flops on one clock net needed a hold cell, while 4,982 hops
+across nets took 4,144. The chains are still stitched by location after global placement, and
+the placed-design checks trace them there. Once the tree is built, ``flow/scan_reorder.tcl``
+groups the flops of each chain by the net that clocks them. The groups follow one another in the
+order of their mean place in the stitched chain, the first flop's group first and the last's
+last. Each chain keeps its flops, its two ends and, for chain 8, the last core flop, the lockup
+latch and the ring tail, so chain lengths and ports do not change. The re-order runs after the
+tree builder's delay chains have moved below the gates and before the distant-sink buffers,
+since the lockup latch is clocked from the net of the flop ahead of it, and before any hold
+repair. On the first build of the base it cut the hops across nets from 4,984 to 1,029.
+
+Heavy trunk nets
+~~~~~~~~~~~~~~~~
+
+The wire-length repair of the tree keeps every clock branch under 60 um but does not look at a
+net's load. On the first build of the base one BUFx12 of the top tree drove ten gates, two
+free-branch buffers and two dummy loads over the correlation array, and its loads slewed at
+86 ps at SS on the placement estimate (85 ps routed). The tree stage therefore splits every
+trunk net whose loads slew over 50 ps at SS on the estimate: the loads are halved by place
+along the net's longer side, and each half gets a BUFx12 at its centre, so both keep one depth.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at global route only, in the routing stage's two repair rounds. The clock tree
+stage, whose placement estimate gave release 1.2 4,987 hold cells, of which more than half were
+not needed on the extracted layout, repairs setup and electrical limits alone. The kit's delay
+cells HB1xp67 to HB4xp67 are freed around ``repair_timing -hold`` only, and the resizer then
+takes HB4xp67, about 34 ps at FF for 0.102 um2. After the detailed route, the base's own swap
+round on the extracted layout (``flow/r2/eco.tcl``) mends what is left by threshold swaps,
+which keep every footprint and wire: setup misses first, to a faster threshold, then hold misses,
+by the capturing cell's own clock branch or a slower data cell.
+
+The repair margin over the specification's 8 ps is the change measured from global route to the
+extracted route. The first build repaired to 8 ps and lost up to 11.4 ps on one SRAM's write
+enable, so the margin is 12 ps.
+
+Threshold-voltage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In this kit's tables a logic cell's internal energy falls as its threshold rises, and the SLVT
+cells leak ten times what the LVT cells do. After the swap round, ``flow/r2/recover.tcl`` moves
+every logic cell whose worst setup slack is at least 40 ps to RVT, and an SLVT cell with at least
+20 ps to LVT, all at once. Round by round, the cells on paths that then fall under 5 ps of setup
+go back. Registers keep LVT, since the scan flop's clock pin draws more at RVT, and the clock
+network, hold cells and spares stay as built. On the first build this took SLVT from 12.7% to
+7.7% of the cells.
+
+Clock trunk
+~~~~~~~~~~~
+
+The routing stage ends with the trunk passes of metal-only ECO 1 (``eco/trunk_eco.sh``) on the
+swapped routed database: guides on M5 and M6, M1 to M4 blocked over the trunk except at its
+pins, every other net held, and the whole layout checked after each pass. The detailed router
+reroutes every regular net it reads, so routing the trunk first and the rest around it would not
+hold it there. The base meets hold with cells, so the hold branches of release 1.2 are left out.
+
+Spare cells
+~~~~~~~~~~~
+
+The placement stage inserts spare cells after the scan swap and the stitch (``flow/spare_cells.tcl``),
+in 56 clusters on a grid of 18.73 um over the core, 10 by 8 points with the 24 over the SRAMs and
+their halos left out. A cluster holds a BUFx2, an INVx1, a NAND2x1, a NOR2x1, an AOI21x1, an
+OAI21x1, an HB1xp67 and a DFFHQNx1, all RVT, beside a TIELOx1 whose net ties every input; the
+outputs are open. The cells are named ``spare_<cluster>_<kind>``, 504 in all with the ties, 51.4
+um2, about 1% of the logic cells, and every figure counts them.
+
+* Every combinational spare is dont_touch, so that repair neither resizes nor removes it.
+  ``eliminate_dead_logic`` would remove every spare that drives nothing, so no stage runs it.
+* The flop stays free, since the tree builder stops on a dont_touch flop (ODB-0370). Its clock
+  is on ``clk`` from placement, so the tree gives it a leaf like any register, and its D is tied
+  low. It is a plain flop, so no chain takes it, and it has no observable output.
+* ``scripts/check_spares.tcl`` counts the cells of each cluster and fails where a cell is
+  missing, moved off its master, untied, loaded or unclocked, or where fewer clusters stand than
+  the share gives, less 10% for the logic cells that repair adds.
+
+A metal-only ECO takes the cluster nearest the change: it clears the cell's dont_touch, moves
+its inputs from the tie net to the patched nets, and routes only the nets whose pins changed.
+A spare flop keeps its clock leaf. The ECO's level then names the cells it used, since the spare
+check reports a used cell as untied.
+
+Repeatable routing
+~~~~~~~~~~~~~~~~~~
+
+Pin access, global routing and the repair rounds run on one thread, and only the detailed router
+on the stage's thread count. On 8 threads the database ahead of the detailed route differed from
+build to build, and on one thread two runs wrote equal databases (runs/repro-3.rst).
+
+Reference register of the SDC views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of the base choose their reference register with a guard of 0.5 ps. The band starts
+at 1 ps and widens in steps of 0.5 ps up to 5 ps until, walking the registers by name, the first
+one whose offset from the mean lies within the band lies at least 0.5 ps inside its edge, and
+every register before it lies at least 0.5 ps outside. A change of choice then needs a register
+to move by 0.5 ps, where release 1.2's band left 0.08 ps.
+
 RTL freeze
 ----------
 

@@ -26,6 +26,7 @@ repro-2    router and stage      n/a         n/a      n/a      n/a       n/a    
 release-3  90eb558, one make     ECO final   +14.3    0        +2.4      n/a      0   55,959, 7,718 um2
 repro-3    release-3 against B1  routing     n/a      n/a      n/a       n/a      n/a parts in detailed route
 power-1    release 1.2 measured  ECO final   n/a      n/a      +2.4      n/a      n/a 5,079 hold cells, 49.55 mW
+base-1     c514046 to 880800e    final       +5.3     0        -0.36     0        0   52,095, 7,470 um2
 ========== ===================== =========== ======== ======== ========= ======== === ========================
 
 Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
@@ -35,7 +36,8 @@ Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <rou
 `eco1 <eco1.rst>`_, `release-2 <release-2.rst>`_ (release 1.1; trunk rule open),
 `repro-2 <repro-2.rst>`_, `release-3 <release-3.rst>`_ (release 1.2, SIGNOFF PASS, every own
 check passing), `repro-3 <repro-3.rst>`_, `power-1 <power-1.rst>`_ (hold cells by class and
-power by group on release 1.2).
+power by group on release 1.2), `base-1 <base-1.rst>`_ (first builds of the release 2.0 base,
+SIGNOFF FAIL on one hold miss).
 
 Route-6's timing is the flow's own view of both modes on extracted parasitics of e1's routed
 layout; release-1's is the signoff command's (SIGNOFF PASS). Repro-1's is the flow's own report

@@ -69,12 +69,48 @@ without a tap and drawings over the cells; no device is extracted.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
+## Release 2.0 base, in development
+
+Release 2.0 is to rebuild the base layers from the frozen RTL with the same outline and pins, with
+fewer hold cells, less area and power, the trunk rule and hold met inside the flow, spare cells
+for metal-only ECOs, and a routing stage that repeats. Its flow (`flow/r2/`, `flow/spare_cells.tcl`,
+`flow/scan_reorder.tcl`) builds in `build/r2` with `make signoff-r2` and is signed off on the level
+`ccalf_stats_r2`; `make signoff` still builds and signs off release 1.2. Release 1.2 stays the
+hand-off until a clean build of the base passes and one commit makes `make signoff` build it
+alone. What the base changes and why is in the Staffa-CCALF plan (Release 2.0 base), from the
+measurements of release 1.2 in runs/power-1.rst.
+
+The first build, base-1 (runs/base-1.rst), ran through sign-off: SIGNOFF FAIL on one hold miss
+(-0.36 ps at FF into an SRAM's write enable, an estimate) and on fault and record items that follow
+from it or from a development run; the trunk rule (4 stubs) and clock slew at the tree pins (84.7
+ps at SS) fail among the own checks. Its figures against release 1.2:
+
+| Figure | Release 1.2 | Base-1 | Target of release 2.0 |
+|---|---|---|---|
+| Hold cells | 5,079 | 669 | at most 2,540 |
+| Hold-cell area | 370.3 um2 | 68.2 um2 | at most 185.1 um2 |
+| Cell area, spares included | 7,717.81 um2 | 7,469.70 um2 | below 7,717.81 um2 |
+| Power at TT on the workload (estimate) | 49.55 mW | 49.48 mW | at most 49.0 mW |
+| SLVT share | 12.04% | 7.62% | below 12.04% |
+| Setup at SS / hold, worst | +14.3 / +2.4 ps | +5.3 / -0.36 ps | not negative |
+
+Open on the base: the hold miss (the repair margin at global route goes from 8 to 12 ps, base-2),
+the trunk net that slews at 84.7 ps (the tree stage now splits heavy trunk nets, not yet built
+through), the trunk passes' 4 stubs (the passes do not apply the rule; not fixed), power 0.48 mW
+above its target (the spare flops add 0.07 mW; no fix found yet), and two clean builds writing
+equal final databases and views, which no run has shown yet (synthesis, placement and the clock
+tree repeated byte for byte in a second checkout).
+
 ## Release 1.2
 
 Release 1.2 is commit 42ddda8. Its scripts, views and configurations are those of commit 90eb558,
 at which release-3's `make signoff` ran; 42ddda8 adds the figures that run recorded
-(runs/signoff.csv), and the release bars ran there on the same build. Later commits change
-documents and a repeat-test script (scripts/route_cut.sh), which no make target runs.
+(runs/signoff.csv), and the release bars ran there on the same build. Later commits add the
+release 2.0 base beside it. They also change two of the ECO's scripts: eco/trunk_eco.sh can leave
+out the hold branches (`ECO_HOLD_BRANCHES=0`, which release 1.2 does not set), and
+eco/trunk_reroute.tcl lifts dont_touch for each run and sets it again, where release 1.0's layout
+has no dont_touch cell. `make signoff` at those commits therefore runs the ECO stage of release
+1.2 again; it has not been run there, and 42ddda8 rebuilds release 1.2 as released.
 
 Release 1.2 keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of
 the clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4
@@ -205,6 +241,12 @@ configuration does not list them.
   without it.
 - Every stage hashes the whole settings file, so a change to any setting reruns synthesis and
   everything after it.
+- Until the switch, the base's stage scripts in `flow/r2/` repeat most of release 1.2's
+  (`flow/place.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/views.tcl`), which stay as they were
+  built; the switch retires the older copies.
+- The spare-cell check allows 10% fewer clusters than the share gives, for the logic cells that
+  repair adds, so it would pass a layout that lost up to five whole clusters from the end of the
+  numbering; one cell removed fails it.
 
 ## Using the repository
 
@@ -230,6 +272,8 @@ checks, and `signoff run --early` on the placed database.
 | `make publish-views` | copies the ECO's LEF, Liberty and SDC views into `views/` and renews doc/pins.rst |
 | `make place`, `make early` | the flow through placement, and `signoff run --early` on it |
 | `make picture`, `make picture-final` | pictures of the placed and of the hand-off layout |
+| `make signoff-r2` | the release 2.0 base in `build/r2`, the signoff command on `ccalf_stats_r2` and the own checks with the spare-cell check |
+| `make r2-place`, `r2-cts`, `r2-route`, `r2-eco`, `r2-trunk`, `r2-final`, `r2-views` | the base's stages one by one |
 
 Hand-off views of release 1.2, with the stage that builds each:
 
