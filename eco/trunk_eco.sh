@@ -34,6 +34,25 @@ route_group() {
   exit 1
 }
 
+# Trunk wires below M5 away from their net's pins, which the router's check does not see: the
+# trunk rule's report on a pass, as marker lines of their net, blocked in the next pass. On the
+# first build of the release 2.0 base, a pass without new markers kept four such stubs, one an M4
+# strap between two gates' clock pins.
+trunk_stubs() {
+  log=$flow/pass${1}_rule.log
+  CHECK_DB=$flow/pass$1.odb CHECK_RULES=trunk $openroad scripts/check_rules.tcl > "$log" 2>&1
+  count=$(sed -n 's/^rule trunk: \([0-9]*\) wires below M5 away from the nets. pins$/\1/p' "$log")
+  [ -n "$count" ] || { tail -n 20 "$log"; echo "trunk_eco: no trunk rule count in $log"; exit 1; }
+  sed -n 's/^  \([^ :]*\): \(M[1-4]\) (\([-0-9.]*\) \([-0-9.]*\)) to (\([-0-9.]*\) \([-0-9.]*\))$/\1 | \2 \3 \4 \5 \6/p' \
+    "$log" > "$flow/pass${1}_stubs.txt"
+  listed=$(wc -l < "$flow/pass${1}_stubs.txt")
+  if [ "$count" -gt 0 ] && [ "$listed" -eq 0 ]; then
+    echo "trunk_eco: $count trunk stubs in $log, none read"
+    exit 1
+  fi
+  echo "trunk_eco: pass $1 keeps $count trunk wires below M5 away from their pins"
+}
+
 # Passes
 # The router does not hold a special net's shapes to every rule: end-of-line keep-outs and corner
 # spacing against the held nets went unseen in the route and were found by sign-off. So each pass
@@ -58,9 +77,13 @@ while :; do
   DRC_DB=$flow/pass$pass.odb DRC_OUT=$flow/pass${pass}_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
     DRC_NETS=$flow/extra_nets.txt DRC_PERSIST=$flow/persist_markers.txt $openroad eco/drc_markers.tcl | grep '^drc:'
   new=$(wc -l < "$flow/pass${pass}_drc.rpt.new")
-  [ "$new" -eq 0 ] && break
-  cat "$flow/pass${pass}_drc.rpt.new"
-  [ "$pass" -lt 6 ] || { echo "trunk_eco: new design-rule markers after $pass passes"; exit 1; }
+  if [ "$new" -eq 0 ]; then
+    trunk_stubs $pass
+    [ -s "$flow/pass${pass}_stubs.txt" ] || break
+    cat "$flow/pass${pass}_stubs.txt" >> "$flow/persist_markers.txt"
+  fi
+  cat "$flow/pass${pass}_drc.rpt.new" "$flow/pass${pass}_stubs.txt" 2> /dev/null
+  [ "$pass" -lt 6 ] || { echo "trunk_eco: new design-rule markers or trunk stubs after $pass passes"; exit 1; }
   sort -u -o "$flow/extra_nets.txt" "$flow/extra_nets.txt"
   sort -u -o "$flow/persist_markers.txt" "$flow/persist_markers.txt"
   pass=$((pass + 1))

@@ -85,7 +85,10 @@ Causes and fixes
 - Trunk rule. The trunk passes accept a pass when the router's check finds no new marker, and do
   not apply the rule. Three stubs of ``net3741`` and one of ``net3746`` stay on M3 and M4, up to
   0.73 um, away from their own pins; ``net3746`` was routed again in pass 2 with the held net of
-  its marker. Not fixed; open.
+  its marker. The passes now read the rule's report after a pass without new markers and block
+  each stub in its net's run of the next pass, as they block a marker that comes back. The
+  reading was tried on base-1's pass 2 (all 4 stubs read); a pass with the stubs blocked has not
+  been run.
 - Faults. The SLVT fault swapped every second cell in five and stopped on a dont_touch spare; it
   now leaves dont_touch cells alone. The trunk and clock-slew faults can only be judged once the
   clean layout passes.

@@ -96,7 +96,8 @@ ps at SS) fail among the own checks. Its figures against release 1.2:
 
 Open on the base: the hold miss (the repair margin at global route goes from 8 to 12 ps, base-2),
 the trunk net that slews at 84.7 ps (the tree stage now splits heavy trunk nets, not yet built
-through), the trunk passes' 4 stubs (the passes do not apply the rule; not fixed), power 0.48 mW
+through), the trunk passes' 4 stubs (the passes now block what the rule's report
+names in the next pass; no such pass has run yet), power 0.48 mW
 above its target (the spare flops add 0.07 mW; no fix found yet), and two clean builds writing
 equal final databases and views, which no run has shown yet (synthesis, placement and the clock
 tree repeated byte for byte in a second checkout).
