@@ -106,9 +106,35 @@ base-2
 ------
 
 Base-2 is base-1's flow at 880800e with the hold margin at global route at 12 ps, the guard
-line, and the SDC views' spare exclusion, built in ``/var/cache`` with 8 threads. The repair
-rounds inserted 850 and 71 hold buffers (base-1: 498 and 57), and global route ended at +9.8 ps
-of setup and +7.5 ps of hold. On the extracted route hold was +0.0 ps before any swap; setup was
--20.9 ps, and the swap round's session then read -1,021 ps after its setup swaps, where a fresh
-read of the same database gave +3.0 ps. The swap round now also refuses a swap that lowers the
-design's worst setup.
+line and the SDC views' spare exclusion, built in another checkout and folder with 8 threads.
+The repair rounds inserted 850 and 71 hold buffers (base-1: 498 and 57), and global route ended
+at +9.8 ps of setup and +7.5 ps of hold. On the extracted route hold was +0.0 ps before any swap;
+setup was -20.9 ps, and the swap round's session then read -1,021 ps after its setup swaps, where
+a fresh read of the same database gave +3.0 ps. The swap round now also refuses a swap that
+lowers the design's worst setup. The trunk passes took one pass (no new marker).
+
+``signoff run signoff/ccalf_stats_r2.toml``: **SIGNOFF FAIL**, 27 passed; failed faults and
+record only. Slack passes: setup +2.6 ps at SS, hold +4.1 ps worst.
+
+::
+
+  error slvt_swap: ... [ERROR ODB-0368] Attempt to change master of dont_touch instance spare_4...
+  error clock_buffer_shrink_SS: the command fails without the fault: clock slew: FAIL 14 clock-tree pins over 60.0 ps in func at SS
+  error rule_breaks_trunk: the command fails without the fault: own checks: FAIL ( check_rules )
+  rule trunk: 3 wires below M5 away from the nets' pins
+
+========================================= ================== ==================
+Figure                                    Base-1             Base-2
+========================================= ================== ==================
+Hold cells                                669                1,044 (1,043 HB4xp67)
+Hold-cell area                            68.2 um2           106.5 um2
+Cell area, spares included                7,469.70 um2       7,507.4 um2
+Power at TT on the workload (estimate)    49.480 mW          49.478 mW
+SLVT share                                7.62%              7.33%
+Setup at SS / hold, worst                 +5.3 / -0.36 ps    +2.6 / +4.1 ps
+Trunk wires below M5 away from the pins   4                  3
+Clock slew at every tree pin, SS          84.7 ps            over 60 ps at 14 pins
+========================================= ================== ==================
+
+The SLVT fault and the clock-slew and trunk faults fail as on base-1; base-2's checkout has the
+fault script as it was before the fix. The clock-tree split was made after base-2's tree stage.

@@ -27,6 +27,7 @@ release-3  90eb558, one make     ECO final   +14.3    0        +2.4      n/a    
 repro-3    release-3 against B1  routing     n/a      n/a      n/a       n/a      n/a parts in detailed route
 power-1    release 1.2 measured  ECO final   n/a      n/a      +2.4      n/a      n/a 5,079 hold cells, 49.55 mW
 base-1     c514046 to 880800e    final       +5.3     0        -0.36     0        0   52,095, 7,470 um2
+base-2     880800e, margin 12    final       +2.6     0        +4.1      0        0   7,507 um2
 ========== ===================== =========== ======== ======== ========= ======== === ========================
 
 Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,

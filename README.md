@@ -85,16 +85,17 @@ The first build, base-1 (runs/base-1.rst), ran through sign-off: SIGNOFF FAIL on
 from it or from a development run; the trunk rule (4 stubs) and clock slew at the tree pins (84.7
 ps at SS) fail among the own checks. Its figures against release 1.2:
 
-| Figure | Release 1.2 | Base-1 | Target of release 2.0 |
-|---|---|---|---|
-| Hold cells | 5,079 | 669 | at most 2,540 |
-| Hold-cell area | 370.3 um2 | 68.2 um2 | at most 185.1 um2 |
-| Cell area, spares included | 7,717.81 um2 | 7,469.70 um2 | below 7,717.81 um2 |
-| Power at TT on the workload (estimate) | 49.55 mW | 49.48 mW | at most 49.0 mW |
-| SLVT share | 12.04% | 7.62% | below 12.04% |
-| Setup at SS / hold, worst | +14.3 / +2.4 ps | +5.3 / -0.36 ps | not negative |
+| Figure | Release 1.2 | Base-1 | Base-2 | Target of release 2.0 |
+|---|---|---|---|---|
+| Hold cells | 5,079 | 669 | 1,044 | at most 2,540 |
+| Hold-cell area | 370.3 um2 | 68.2 um2 | 106.5 um2 | at most 185.1 um2 |
+| Cell area, spares included | 7,717.81 um2 | 7,469.70 um2 | 7,507.4 um2 | below 7,717.81 um2 |
+| Power at TT on the workload (estimate) | 49.55 mW | 49.48 mW | 49.48 mW | at most 49.0 mW |
+| SLVT share | 12.04% | 7.62% | 7.33% | below 12.04% |
+| Setup at SS / hold, worst | +14.3 / +2.4 ps | +5.3 / -0.36 ps | +2.6 / +4.1 ps | not negative |
 
-Open on the base: the hold miss (the repair margin at global route goes from 8 to 12 ps, base-2),
+Base-2, a second build with the hold repair margin at global route raised to 12 ps, passed the
+slack check (SIGNOFF FAIL on fault and record items only). Open on the base:
 the trunk net that slews at 84.7 ps (the tree stage now splits heavy trunk nets, not yet built
 through), the trunk passes' 4 stubs (the passes now block what the rule's report
 names in the next pass; no such pass has run yet), power 0.48 mW
