@@ -485,4 +485,4 @@ flow was written, and the first builds of the base were read after it.
      - On base-1 an SRAM write enable fell from at least +4.4 ps at global route to -7.0 ps on
        the extracted route, and swaps left it at -1.7 ps.
      - The hold repair margin at global route is the measured change, 12 ps.
-     - base-2.
+     - base-2: hold +4.1 ps in sign-off, with 1,044 hold cells against base-1's 669.
