@@ -138,3 +138,15 @@ Clock slew at every tree pin, SS          84.7 ps            over 60 ps at 14 pi
 
 The SLVT fault and the clock-slew and trunk faults fail as on base-1; base-2's checkout has the
 fault script as it was before the fix. The clock-tree split was made after base-2's tree stage.
+
+base-3, started
+---------------
+
+Base-3 is a fresh clone of cc636a6 with an empty build folder (the tree stage's split of heavy
+trunk nets, hold margin 12 ps, the swap round's worst-setup guard), 8 threads. Its
+``place.odb`` is byte-equal to base-1's, and its ``cts.odb`` to a scratch run of the same tree
+stage on base-1's placement with 4 threads. The tree stage split six trunk nets, and the placement
+estimate's worst clock slew at SS fell from 86.6 to 47.8 ps; setup after the tree was +7.9 ps
+(base-1: +7.1). Global route ended at +4.5 ps of setup and +12.0 ps of hold with 793 and 79 hold
+buffers. Its detailed route was still running when this record was written; nothing after global
+route has been judged.

@@ -96,8 +96,8 @@ ps at SS) fail among the own checks. Its figures against release 1.2:
 
 Base-2, a second build with the hold repair margin at global route raised to 12 ps, passed the
 slack check (SIGNOFF FAIL on fault and record items only). Open on the base:
-the trunk net that slews at 84.7 ps (the tree stage now splits heavy trunk nets, not yet built
-through), the trunk passes' 4 stubs (the passes now block what the rule's report
+the trunk net that slews at 84.7 ps (the tree stage now splits heavy trunk nets; on base-3 the
+placement estimate fell to 47.8 ps, and base-3 has not been routed through), the trunk passes' 4 stubs (the passes now block what the rule's report
 names in the next pass; no such pass has run yet), power 0.48 mW
 above its target (the spare flops add 0.07 mW; no fix found yet), and two clean builds writing
 equal final databases and views, which no run has shown yet (synthesis, placement and the clock
