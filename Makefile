@@ -11,6 +11,10 @@ export TMPDIR := /tmp
 FLOW := $(BUILD_DIR)/flow
 KIT := $(BUILD_DIR)/kit
 VIEWS := $(FLOW)/views
+# Every kit file comes from the ASAP7 platform of the OpenROAD-flow-scripts install in FLOW_HOME
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: the flow takes the ASAP7 platform from $$FLOW_HOME/platforms/asap7)
+endif
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STAGE := scripts/stage.sh
 # OpenROAD runs with address-space randomisation off, so that an order taken from memory

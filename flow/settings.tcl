@@ -16,8 +16,12 @@ set rtl_files   [dict get $design files]
 set sdc_func    constraints/ccalf_stats_func.sdc
 set sdc_shift   constraints/ccalf_stats_shift.sdc
 
-# Kit
-set platform_dir /opt/orfs/flow/platforms/asap7
+# Kit, every file from the OpenROAD-flow-scripts install that FLOW_HOME names
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} {
+  error "FLOW_HOME is not set: the ASAP7 platform is taken from \$FLOW_HOME/platforms/asap7"
+}
+set flow_home    $::env(FLOW_HOME)
+set platform_dir $flow_home/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_tags      {L R SL}
@@ -53,8 +57,8 @@ set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # Synthesis
 set clock_period_ps 952
 set flop_lib        $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-set abc_script      /opt/orfs/flow/scripts/abc_speed.script
-set adder_extra_map /opt/orfs/flow/platforms/common/lcu_kogge_stone.v
+set abc_script      $flow_home/scripts/abc_speed.script
+set adder_extra_map $flow_home/platforms/common/lcu_kogge_stone.v
 set abc_load_ff     3.898
 set slvt_max_share  0.32
 

@@ -81,7 +81,7 @@ module ccalf_stats #(
   logic                      ctu_done;
   logic                      pending_valid;
   logic                      take_pending;
-  logic                      next_set;
+  logic                      take_set;
   logic [13:0]               set0_width;
   logic [13:0]               set0_height;
   logic [SET_COEFF_BITS-1:0] set0_coeff;
@@ -110,7 +110,7 @@ module ccalf_stats #(
     .ctu_done             (ctu_done),
     .pending_valid        (pending_valid),
     .take_pending         (take_pending),
-    .next_set             (next_set),
+    .take_set             (take_set),
     .set0_width           (set0_width),
     .set0_height          (set0_height),
     .set0_coeff           (set0_coeff),
@@ -153,7 +153,7 @@ module ccalf_stats #(
     .luma_valid         (luma_valid),
     .luma_ready         (luma_ready),
     .pending_valid      (pending_valid),
-    .next_set           (next_set),
+    .take_set           (take_set),
     .take_pending       (take_pending),
     .set0_width         (set0_width),
     .set0_height        (set0_height),

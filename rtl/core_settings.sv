@@ -1,6 +1,7 @@
 // Core side of the settings: the pending register filled by a commit, the two sets that picture starts
-// take it into, and the status word returned to the ring. Staging and status data cross between the
-// clocks without synchronizers, because each handshake holds its bus still while the other side samples it.
+// take it into, named by the luma side, and the status word returned to the ring. Staging and status
+// data cross between the clocks without synchronizers, because each handshake holds its bus still while
+// the other side samples it.
 module core_settings #(
   parameter int CAND_FILTERS = 4
 ) (
@@ -23,7 +24,7 @@ module core_settings #(
 
   output logic                         pending_valid,
   input  logic                         take_pending,
-  output logic                         next_set,
+  input  logic                         take_set,
   output logic [13:0]                  set0_width,
   output logic [13:0]                  set0_height,
   output logic [2*CAND_FILTERS*28-1:0] set0_coeff,
@@ -65,7 +66,6 @@ module core_settings #(
       pending_valid      <= 1'b0;
       configured         <= 1'b0;
       commit_count       <= '0;
-      next_set           <= 1'b0;
     end else begin
       if (take_commit)
         commit_acknowledge <= 1'b1;
@@ -78,9 +78,6 @@ module core_settings #(
         commit_count  <= commit_count + 8'd1;
       end else if (take_pending)
         pending_valid <= 1'b0;
-
-      if (take_pending)
-        next_set <= !next_set;
     end
   end
 
@@ -111,14 +108,14 @@ module core_settings #(
 
   clock_gate u_gate_set0 (
     .clk         (clk),
-    .enable      (take_pending && !next_set),
+    .enable      (take_pending && !take_set),
     .test_enable (scan_en),
     .gated_clk   (set0_clk)
   );
 
   clock_gate u_gate_set1 (
     .clk         (clk),
-    .enable      (take_pending && next_set),
+    .enable      (take_pending && take_set),
     .test_enable (scan_en),
     .gated_clk   (set1_clk)
   );

@@ -17,8 +17,8 @@ module luma_store (
 
   // settings
   input  logic         pending_valid,
-  input  logic         next_set,
   output logic         take_pending,
+  output logic         take_set,
   input  logic [13:0]  set0_width,
   input  logic [13:0]  set0_height,
   input  logic [13:0]  set1_width,
@@ -128,7 +128,9 @@ module luma_store (
 
   // decisions on the head beat
   logic half_busy;
-  logic set_in_use;
+  logic [1:0] half_held;
+  logic [1:0] set_held;
+  logic free_set;
   logic picture_opening;
   logic start_picture;
   logic early_first;
@@ -138,11 +140,16 @@ module luma_store (
   logic ctu_complete;
 
   assign half_busy       = half_full[write_half] || half_draining[write_half];
-  assign set_in_use      = ((half_full[0] || half_draining[0]) && descriptor_set[0] == next_set)
-                        || ((half_full[1] || half_draining[1]) && descriptor_set[1] == next_set);
+
+  // A picture takes whichever set no stored or draining CTU holds, because a discarded CTU leaves its set
+  // unused. With the write half free at most one CTU is held, so one set is always free then.
+  assign half_held       = half_full | half_draining;
+  assign set_held[0]     = (half_held[0] && !descriptor_set[0]) || (half_held[1] && !descriptor_set[1]);
+  assign set_held[1]     = (half_held[0] && descriptor_set[0]) || (half_held[1] && descriptor_set[1]);
+  assign free_set        = set_held[0];
   assign picture_opening = first_ctu && !ctu_claimed;
 
-  assign start_picture = state == LUMA_START && head_valid && pending_valid && !half_busy && !set_in_use;
+  assign start_picture = state == LUMA_START && head_valid && pending_valid && !half_busy;
   assign early_first   = state == LUMA_RUN && head_valid && head_first && !picture_opening;
   assign accept        = state == LUMA_RUN && head_valid && !early_first && (ctu_claimed || !half_busy);
   assign missing_first = state == LUMA_EXPECT && head_valid && !head_first;
@@ -220,9 +227,11 @@ module luma_store (
   end
 
   // picture geometry, set and picture number
+  assign take_set = current_set;
+
   always_ff @(posedge clk) begin
     if (start_picture) begin
-      current_set     <= next_set;
+      current_set     <= free_set;
       current_picture <= head[42:41];
     end
 
@@ -541,7 +550,7 @@ module luma_store (
   fill_only_free_half: assert property (@(posedge clk) disable iff (!rst_n) !accept || !half_full[write_half]);
   start_holds_first_beat: assert property (@(posedge clk) disable iff (!rst_n)
     !(state == LUMA_START || state == LUMA_TAKE || state == LUMA_LOAD) || (head_valid && head_first));
-  settings_taken: assert property (@(posedge clk) disable iff (!rst_n) state != LUMA_LOAD || next_set != current_set);
+  take_free_set: assert property (@(posedge clk) disable iff (!rst_n) !start_picture || !set_held[free_set]);
 `endif
 
 endmodule

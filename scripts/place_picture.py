@@ -4,7 +4,9 @@ import os
 import pya
 
 flow_dir = globals().get("flow_dir", "build/flow")
-lef_dir = "/opt/orfs/flow/platforms/asap7/lef/"
+if not os.environ.get("FLOW_HOME"):
+    raise SystemExit("FLOW_HOME is not set, so the ASAP7 LEFs cannot be found")
+lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef") + "/"
 lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"]
 

@@ -43,7 +43,7 @@ module ring_tb;
   logic                  ctu_done       [NODES];
   logic                  pending_valid  [NODES];
   logic                  take_pending   [NODES];
-  logic                  next_set       [NODES];
+  logic                  take_set       [NODES];
   logic [13:0]           set_width      [NODES][2];
   logic [13:0]           set_height     [NODES][2];
   logic [COEFF_BITS-1:0] set_coeff      [NODES][2];
@@ -102,7 +102,7 @@ module ring_tb;
       .ctu_done             (ctu_done[n]),
       .pending_valid        (pending_valid[n]),
       .take_pending         (take_pending[n]),
-      .next_set             (next_set[n]),
+      .take_set             (take_set[n]),
       .set0_width           (set_width[n][0]),
       .set0_height          (set_height[n][0]),
       .set0_coeff           (set_coeff[n][0]),
@@ -306,6 +306,7 @@ module ring_tb;
   // Core side: picture starts take the pending settings, CTUs and framing events feed the status
   bit auto_take    [NODES];
   bit take_request [NODES];
+  bit take_choice  [NODES];
   bit ctu_stream   [NODES];
   int ctu_burst    [NODES];
   int ctu_expected [NODES];
@@ -317,6 +318,7 @@ module ring_tb;
       else
         take_pending[n] <= pending_valid[n] && !take_pending[n] &&
                            (take_request[n] || auto_take[n] && $urandom_range(0, 7) == 0);
+      take_set[n] <= take_request[n] ? take_choice[n] : 1'($urandom_range(0, 1));
       if (take_pending[n])
         take_request[n] = 1'b0;
     end
@@ -332,7 +334,8 @@ module ring_tb;
     end
   end
 
-  task automatic take_once(input int node);
+  task automatic take_once(input int node, input bit set);
+    take_choice[node]  = set;
     take_request[node] = 1'b1;
     while (take_request[node])
       @(posedge clk);
@@ -402,7 +405,7 @@ module ring_tb;
         logic [COEFF_BITS-1:0] coeff;
         logic [7:0] count;
 
-        set    = next_set[n];
+        set    = take_set[n];
         width  = pending_width[n];
         height = pending_height[n];
         coeff  = pending_coeff[n];
@@ -545,7 +548,7 @@ module ring_tb;
     check_register(0, STATUS, 16'h0007);
 
     // The picture start frees pending, then the second commit is copied
-    take_once(0);
+    take_once(0, 1'b0);
     wait_status(0, 16'h0007, 16'h0003, "busy clear after the picture start");
     if (copies[0] != copies_before + 1)
       fail("second commit not copied once pending was free");
@@ -553,10 +556,12 @@ module ring_tb;
       fail("set 0 does not hold the first commit");
     if (pending_count[0] != 8'd2 || pending_width[0] != shadow_width[0])
       fail("pending does not hold the second commit");
-    take_once(0);
+    take_once(0, 1'b1);
     wait_status(0, 16'h0007, 16'h0001, "pending clear after the second picture start");
-    if (set_width[0][1] != shadow_width[0] || set_count[0][1] != 8'd2 || next_set[0] != 1'b0)
+    if (set_width[0][1] != shadow_width[0] || set_count[0][1] != 8'd2)
       fail("set 1 does not hold the second commit");
+    if (set_width[0][0] != first_width || set_count[0][0] != 8'd1)
+      fail("the second picture start changed set 0");
     auto_take[0] = 1'b1;
   endtask
 
@@ -660,7 +665,7 @@ module ring_tb;
     auto_take[0] = 1'b0;
     for (int unsigned take_time = 10000; take_time < 32000; take_time += 476) begin
       if (pending_valid[0])
-        take_once(0);
+        take_once(0, 1'($urandom_range(0, 1)));
       load_staging(0);
       commit_and_wait(0);
       load_staging(0);
@@ -671,7 +676,7 @@ module ring_tb;
         ring_reset_pulse(0, 4);
         begin
           #(take_time);
-          take_once(0);
+          take_once(0, 1'($urandom_range(0, 1)));
         end
       join
       repeat (4) @(negedge ring_clk);
@@ -679,7 +684,7 @@ module ring_tb;
       runs++;
     end
     if (pending_valid[0])
-      take_once(0);
+      take_once(0, 1'($urandom_range(0, 1)));
     auto_take[0] = 1'b1;
     $display("  ring reset with a commit waiting for pending: %0d offsets", runs);
   endtask
