@@ -185,12 +185,12 @@ Rule                                                  Value
 Minimum low time, with the domain's clock running     4 cycles of ``clk`` or of ``ring_clk``
 Readies low after the pin falls                       2 or 3 cycles of the domain's clock
 Domain out of reset after the pin rises               2 or 3 cycles of the domain's clock
-Outputs defined at power-up                           once the first reset has been low 3 cycles
+Outputs defined at power-up                           once the first reset has been low 4 cycles
 Ring master's quiet time after ``ring_rst_n`` rises   5 ``ring_clk`` cycles before the first frame
 ===================================================== ============================================
 
 At power-up both clocks are started, both resets are held low for at least 4 cycles of their
-own clocks, and the neighbours count no handshake before the first 3 cycles of reset have passed.
+own clocks, and the neighbours count no handshake before the first 4 cycles of reset have passed.
 After the ring's quiet time, firmware writes the picture size and coefficients and commits them.
 The luma input accepts up to two beats of a picture and then waits until a commit is pending, so
 the streams may start before the commit. A reset of one domain alone leaves the other consistent.
@@ -308,6 +308,5 @@ Open items
 ----------
 
 The sign-off items that are still open are listed, each with its figure, in ``signoff/pending``.
-At the release this is the clock trunk rule: a few short wires of the trunk, in front of the
-clock gates and beside via stacks, lie on M3 and M4 rather than M5 and M6. They are inside the
-block and do not touch the reserved M7 tracks or any pin, so they change nothing at the top.
+The hand-off layout has none: it meets the signoff command's checks and the project's own,
+the three manufacturability rules included.

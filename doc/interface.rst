@@ -256,7 +256,8 @@ clear was not executed and can be sent again.
 Registers
 ~~~~~~~~~
 
-Registers are 16 bits wide. Unlisted addresses read as 0 and ignore writes, with done set.
+Registers are 16 bits wide. Bits outside a register's fields read as 0 and ignore writes.
+Unlisted addresses read as 0 and ignore writes, with done set.
 
 ========================= ========= ===============================================================
 Address                   Name      Contents
@@ -267,10 +268,14 @@ Address                   Name      Contents
                                     bit 3 refused: a write was refused while busy (sticky).
                                     bit 4 luma framing error (sticky).
                                     bit 5 chroma framing error (sticky).
+                                    Bits 4 and 5 are set at each framing event of
+                                    section Framing, and not again by the beats that
+                                    the event drops.
                                     bits 15:8 CTU count: CTUs whose Cr record has entered the
                                     queue since the core reset, modulo 256.
                                     Writing a 1 to bit 3, 4 or 5 clears it.
-0x01                      COMMIT    writing bit 0 as 1 commits the staging registers; reads 0
+0x01                      COMMIT    writing bit 0 as 1 commits the staging registers; writing
+                                    bit 0 as 0 has no effect, with done set; reads 0
 0x02                      WIDTH     bits 13:0, picture width in luma samples
 0x03                      HEIGHT    bits 13:0, picture height in luma samples
 0x10 + 8*c + 2*k + 0      COEF_LO   candidate ``k`` of component ``c`` (0 Cb, 1 Cr): codes of
@@ -279,9 +284,10 @@ Address                   Name      Contents
 ========================= ========= ===============================================================
 
 Staging registers reset to 0. Coefficient registers of candidates ``k >= CAND_FILTERS`` read as 0
-and ignore writes, with done set. While busy is set they are refused like the others. Bits 0, 1 and 15:8 of STATUS come from the core through a handshake that repeats
-every few ring cycles, so they lag the core by a few ring cycles. A sticky bit that is set in the
-same cycle as a write clears it stays set.
+and ignore writes, with done set. While busy is set they are refused like the others. Bits 0, 1
+and 15:8 of STATUS come from the core through a handshake that repeats every few ring cycles, so a
+read shows them as the core held them at most 13 ring cycles before byte 1 passed. A sticky bit
+that is set in the same cycle as a write clears it stays set.
 
 Commit
 ~~~~~~
@@ -289,7 +295,8 @@ Commit
 Writing COMMIT raises the busy bit. While busy is set, a write to COMMIT, WIDTH, HEIGHT or a
 coefficient register is refused. It does not take effect, its done bit stays clear and the refused
 bit is set. The core copies the staging registers only when its pending register is empty, and
-busy falls a few cycles of each clock after the copy. A second commit made before the first one's
+busy falls at most 8 ring cycles after byte 4 of the COMMIT write or after the pending register
+empties, whichever is later. A second commit made before the first one's
 picture has started therefore stays busy until that picture starts, and firmware simply repeats a
 refused frame. Firmware need not poll the pending bit.
 
@@ -346,7 +353,7 @@ Each reset is asserted at its pin at any time and released on its clock. The cor
 least 4 cycles of ``ring_clk``, with the clocks running. Each domain leaves reset 2 or 3 cycles of
 its own clock after its pin rises. No port accepts a transfer while its domain is in reset, and the
 readies are low from 2 or 3 cycles after the pin falls. At power-up the outputs are undefined until
-the first reset has been low for 3 cycles, so the neighbours must not count a handshake before then.
+the first reset has been low for 4 cycles, so the neighbours must not count a handshake before then.
 
 A core reset alone clears the stored luma, the records in the queue and in flight, the settings
 sets, the pending settings, the settings count and the CTU count, and the configured bit reads 0
@@ -357,11 +364,13 @@ leaves reset is taken then, since the staging registers have been held since it 
 exception is a commit that the core had already acknowledged before the reset: it is lost, and the
 configured bit shows that a new commit is needed.
 
-A ring reset alone clears the staging registers, the sticky status bits and the busy bit. The
-core keeps its settings and goes on processing. The node's forwarding register has no reset, so
-bytes pass a node in reset and the hop count still decrements. Counting the rising edges of ``ring_clk`` after ``ring_rst_n``
-rises, a header that reaches the node at edges 1 to 3 is not executed, one at edge 5 or later is,
-and one at edge 4 may be either. So the ring master keeps a quiet time of 5 ``ring_clk`` cycles for
+A ring reset alone clears the staging registers, the sticky status bits and the busy bit, and
+bits 0, 1 and 15:8 of STATUS read 0 until the next status transfer. The core keeps its settings
+and goes on processing. A commit that is still busy when the ring reset falls is either taken,
+with the values staged for it, or lost. The node's forwarding register has no reset, so
+bytes pass a node in reset and the hop count still decrements. Counting the rising edges of
+``ring_clk`` after ``ring_rst_n`` rises, a header that reaches the node at edge 1 is not executed,
+one at edge 3 or later is, and one at edge 2 may be either. So the ring master keeps a quiet time of 5 ``ring_clk`` cycles for
 the node before its first frame. After its own reset, a side that requests (the ring for a commit,
 the core for a status transfer) waits for the other side's acknowledge to fall before it raises a
 new request. A side that receives takes a request that it finds high after its own reset, since the

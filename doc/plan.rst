@@ -136,7 +136,9 @@ Settings
 
 Firmware writes the staging registers over the ring and commits them once per picture. The core
 copies a commit into its pending register, and a picture start moves the pending settings into
-the free one of two active sets. Each luma half carries a descriptor (settings set, CTU
+the free one of two active sets. A set is free when no stored or draining luma half carries it,
+whichever set the previous picture took, so a picture whose only CTU was discarded leaves its set
+free. Each luma half carries a descriptor (settings set, CTU
 position, width and height, first-CTU and last-CTU flags), and every chroma stage reads geometry
 and coefficients through its own sample's half. The luma of picture P+1 and the chroma of
 picture P therefore never share settings, and nothing has to switch at one instant.
