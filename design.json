@@ -68,6 +68,7 @@
       "+test=boundary",
       "+test=commit",
       "+test=framing",
+      "+test=freeset",
       "+test=resets",
       "+test=minreset",
       "+test=powerup"

@@ -2193,6 +2193,125 @@ module ccalf_stats_tb;
     framing_scenario_end("chroma_first with two CTUs stored", keys, mark, 1'b0, 1'b1);
   endtask
 
+  // A picture cut short by an early luma_first never uses its settings set, so the next picture takes
+  // that set while the other one still belongs to a stored CTU
+  localparam int FREESET_STALL_CYCLES = 2000;
+
+  settings_set freeset_commits [$];
+  bit freeset_commits_done;
+
+  task automatic freeset_commit_in_turn();
+    while (freeset_commits.size() > 0)
+      commit_settings(freeset_commits.pop_front(), 8000);
+    freeset_commits_done = 1'b1;
+  endtask
+
+  task automatic freeset_pass(int cut_beats);
+    settings_set settings [4];
+    int sizes [4][2];
+    chroma_beat_t chroma_held [$];
+    int keys [$];
+    int mark;
+    int luma_base;
+    int commit_base;
+    int cr_base;
+    int picture2_beats;
+    int expected_beats;
+    int taken;
+    int quiet;
+    int waited;
+    string where;
+    where = $sformatf("picture 1 cut after %0d beats", cut_beats);
+    sizes = '{'{128, 16}, '{64, 24}, '{64, 16}, '{64, 16}};
+    for (int p = 0; p < 4; p++)
+      settings[p] = source.random_settings(sizes[p][0], sizes[p][1]);
+    mark = model.seen_keys.size();
+    luma_base = luma_accepted;
+    commit_base = model.commit_count;
+    cr_base = model.blocks_completed[1];
+    commit_settings(settings[0], 4000);
+
+    // Luma of pictures 0 to 3 with picture 1 cut short, chroma of picture 0's CTU 0 only
+    source.generate_picture(sizes[0][0], sizes[0][1], 2'd0, settings[0]);
+    send_luma(0, source.luma.size());
+    send_chroma(0, source.chroma_ctu[1]);
+    for (int i = source.chroma_ctu[1]; i < source.chroma.size(); i++)
+      chroma_held.push_back(source.chroma[i]);
+    expected_beats = source.luma.size() + cut_beats;
+    source.generate_picture(sizes[1][0], sizes[1][1], 2'd1, settings[1]);
+    send_luma(0, cut_beats);
+    for (int p = 2; p < 4; p++) begin
+      source.generate_picture(sizes[p][0], sizes[p][1], 2'(p), settings[p]);
+      send_luma(0, source.luma.size());
+      foreach (source.chroma[i])
+        chroma_held.push_back(source.chroma[i]);
+      if (p == 2)
+        picture2_beats = source.luma.size();
+    end
+    expected_beats += picture2_beats;
+
+    // Commits of pictures 1 to 3, each repeated while refused
+    freeset_commits_done = 1'b0;
+    for (int p = 1; p < 4; p++)
+      freeset_commits.push_back(settings[p]);
+    fork
+      freeset_commit_in_turn();
+    join_none
+
+    // Once picture 2's commit is made and picture 0's CTU 0 has left, nothing holds luma back but the stores
+    waited = 0;
+    while (!(model.commit_count >= commit_base + 3 && model.blocks_completed[1] > cr_base) && waited < 20000) begin
+      @(core_sampled);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("bench timing: %s, picture 2's commit or picture 0's CTU 0 not done", where));
+
+    // Luma runs until it has been still for the stall window
+    taken = luma_accepted;
+    quiet = 0;
+    while (quiet < FREESET_STALL_CYCLES) begin
+      @(core_sampled);
+      quiet++;
+      if (luma_accepted != taken) begin
+        taken = luma_accepted;
+        quiet = 0;
+      end
+    end
+
+    taken = luma_accepted - luma_base;
+    if (model.stored_ctus.size() == 0 || model.stored_ctus[0].picture != 2'd0 || model.stored_ctus[0].column != 1)
+      fail($sformatf("bench timing: %s, CTU 1 of picture 0 is not the oldest stored CTU", where));
+    if (taken < expected_beats)
+      fail($sformatf("%s: luma stalls after %0d of %0d beats (%0d of picture 2's %0d) %s", where, taken,
+                     expected_beats, taken - expected_beats + picture2_beats, picture2_beats,
+                     "while CTU 1 of picture 0 waits for its chroma, with a CTU store and a settings set free"));
+    else if (taken > expected_beats + 2)
+      fail($sformatf("%s: luma took %0d beats of picture 3 with both CTU stores full", where, taken - expected_beats));
+    else
+      $display("%s: luma took all of picture 2 and %0d beats of picture 3, then stayed still for %0d cycles", where,
+               taken - expected_beats, FREESET_STALL_CYCLES);
+
+    // Chroma of picture 0's CTU 1 and of pictures 2 and 3 lets every record leave
+    foreach (chroma_held[i])
+      chroma_queue.push_back(chroma_held[i]);
+    while (!freeset_commits_done)
+      @(core_sampled);
+    framing_keys(keys, 0, 0, 1);
+    framing_keys(keys, 2, 0, 0);
+    framing_keys(keys, 3, 0, 0);
+    framing_scenario_end(where, keys, mark, 1'b1, 1'b0);
+  endtask
+
+  task automatic run_freeset();
+    watchdog_ns = 60000.0;
+    power_up();
+    set_handshakes(100, 100, 100);
+    freeset_pass(1);
+    freeset_pass(200);
+    freeset_pass(383);
+  endtask
+
   // Records before a core reset may or may not leave, so only the tail is compared
   task automatic check_keys_tail(string where, int expected [$], int mark, int tail);
     int count;
@@ -2682,6 +2801,7 @@ module ccalf_stats_tb;
       "boundary": run_boundary();
       "commit": run_commit();
       "framing": run_framing();
+      "freeset": run_freeset();
       "resets": run_resets();
       "minreset": run_minreset();
       "powerup": run_powerup();
