@@ -18,7 +18,8 @@ source $kit_dir/padding.tcl
 global_placement -timing_driven -density $place_density -skip_io \
   -pad_left $cell_padding -pad_right $cell_padding
 
-# Scan chains
+# Register copies beside their loads, then scan chains
+source flow/register_copies.tcl
 source flow/scan_stitch.tcl
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

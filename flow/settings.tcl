@@ -116,6 +116,12 @@ set clock_layers     {M5 M6}
 set place_density    0.62
 set cell_padding     1
 
+# The accumulator selects of the correlation array each feed the base multiplexers of all 18
+# lanes across the core. They are copied once per region of this grid, beside their loads.
+set register_copies        {u_corr_array.select_zero_reg u_corr_array.select_one_reg}
+set register_copy_grid     {4 4}
+set register_copy_min_loads 8
+
 # Clock tree
 # A buffer drives each SRAM's 25 fF clock pin behind its own gate, and one at the pin starts
 # the core tree. Ungated registers go behind one buffer per region of the core (columns by
