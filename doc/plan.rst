@@ -197,6 +197,12 @@ Candidate shift-and-add     C1    coefficient shift, four 3:2 levels to carry-sa
 The SRAM has only a typical view, so the luma read figures are estimates. The constraints give
 the SRAM twice the cell derate (10%) to cover it. All four figures include clock-to-Q and setup.
 
+The accumulator selects are registered once in the correlation array and feed the base
+multiplexer of all 18 lanes (614 loads each), which spread over the east half of the core. Left as
+one register each, their buffer trees took 118 to 147 ps of the A1 stage. Placement therefore
+copies each select register once per region of a 4 by 4 grid that holds at least 8 of its loads,
+beside those loads and ahead of the scan stitch, so the two selects become eight registers each.
+
 The luma read and the accumulate are one cycle by architecture. If placed timing misses either,
 the RTL is changed, never the constraints. Every port is registered and every ready comes from a
 flop. The tightest port is the chroma input, whose 480 ps budget leaves 442 ps from the west
@@ -607,5 +613,6 @@ RTL freeze
 The RTL is frozen at commit 5821819, the first to place at the period with two candidate filters.
 The frozen outline is a die of 199.476 x 154.440 um (30,807 um2) with the core 2.16 um inside it
 on every side (195.156 x 150.120 um). From here on an RTL change needs a reason from a report, a
-review or a failing test, and coverage runs in CI.
+review or a failing test, and coverage runs in CI. It has changed once since, at commit 1f6b896,
+where a picture start came to take whichever settings set is free.
 
