@@ -101,28 +101,28 @@ set swapped {}
 for {set pass 0} {$pass < 40} {incr pass} {
   set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_margin_now]
   if {![llength $ends]} break
-  # Path objects go stale at the first swap, so each path's cells are taken by name first
+  # Path objects go stale at the first swap, so each path's cells are taken as database instances
+  # first. A name would not do: findInst misses the escaped brackets of bus registers.
   set candidates {}
   foreach end $ends {
-    set names {}
+    set insts {}
     foreach point [lreverse [get_property $end points]] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} { lappend names [get_full_name [get_cells -of_objects $pin]] }
+      if {[get_property $pin direction] eq "output"} { lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]] }
     }
-    set endpoint [get_full_name [get_cells -of_objects [get_property [lindex [get_property $end points] end] pin]]]
-    lappend candidates [list $endpoint $names]
+    set endpoint [sta::sta_to_db_inst [get_cells -of_objects [get_property [lindex [get_property $end points] end] pin]]]
+    lappend candidates [list $endpoint $insts]
   }
   set changed 0
   foreach candidate $candidates {
-    lassign $candidate endpoint names
+    lassign $candidate endpoint insts
     set done 0
-    foreach buffer [clock_branch [$block findInst $endpoint]] {
+    foreach buffer [clock_branch $endpoint] {
       if {[dict exists $swapped $buffer] || [set twin [vt_twin [$buffer getMaster] L|R SL]] eq ""} continue
       if {[try_swap $buffer $twin]} { dict set swapped $buffer 1; set done 1; break }
     }
     if {!$done} {
-      foreach name $names {
-        set inst [$block findInst $name]
+      foreach inst $insts {
         if {$inst eq "NULL" || [dict exists $swapped $inst] || [[$inst getMaster] isSequential]} continue
         if {[set twin [vt_twin [$inst getMaster] L|SL R]] eq ""} continue
         if {[try_swap $inst $twin]} { dict set swapped $inst 1; set done 1; break }
