@@ -82,7 +82,8 @@ while :; do
     [ -s "$flow/pass${pass}_stubs.txt" ] || break
     cat "$flow/pass${pass}_stubs.txt" >> "$flow/persist_markers.txt"
   fi
-  cat "$flow/pass${pass}_drc.rpt.new" "$flow/pass${pass}_stubs.txt" 2> /dev/null
+  cat "$flow/pass${pass}_drc.rpt.new"
+  [ ! -f "$flow/pass${pass}_stubs.txt" ] || cat "$flow/pass${pass}_stubs.txt"
   [ "$pass" -lt 6 ] || { echo "trunk_eco: new design-rule markers or trunk stubs after $pass passes"; exit 1; }
   sort -u -o "$flow/extra_nets.txt" "$flow/extra_nets.txt"
   sort -u -o "$flow/persist_markers.txt" "$flow/persist_markers.txt"
