@@ -40,7 +40,7 @@ kit:
 
 floorplan: synth kit
 	@$(STAGE) $(FLOW)/floorplan.odb $(FLOW)/synth.v.hash $(KIT)/make_tracks.tcl.hash \
-	  flow/settings.tcl flow/floorplan.tcl $(SDC) -- \
+	  flow/settings.tcl flow/floorplan.tcl flow/frozen_pins.tcl $(SDC) -- \
 	  $(OPENROAD) flow/floorplan.tcl
 
 pdn: floorplan
@@ -194,7 +194,7 @@ r2-kit:
 
 r2-floorplan: r2-synth r2-kit
 	@$(STAGE) $(R2_FLOW)/floorplan.odb $(R2_FLOW)/synth.v.hash $(R2_KIT)/make_tracks.tcl.hash \
-	  flow/settings.tcl flow/floorplan.tcl $(SDC) -- \
+	  flow/settings.tcl flow/floorplan.tcl flow/frozen_pins.tcl $(SDC) -- \
 	  $(R2_RUN) $(OPENROAD) flow/floorplan.tcl
 
 r2-pdn: r2-floorplan

@@ -45,7 +45,16 @@ remove_buffers
 
 read_sdc $sdc_func
 
-# Outline from the netlist's area
+# Outline and pins, frozen as release 1.2 had them
+# The die and every signal pin's shape come from release 1.2's abstract, and the core lies
+# die_margin inside the die. The netlist's area gives the starting utilization alone, since an
+# outline derived from it moves with every change of the netlist.
+proc frozen_die {width height} { set ::frozen_die [list $width $height] }
+proc frozen_pin {name layer x0 y0 x1 y1} { lappend ::frozen_pins [list $name $layer $x0 $y0 $x1 $y1] }
+set frozen_pins {}
+source flow/frozen_pins.tcl
+lassign $frozen_die die_width die_height
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -57,19 +66,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set site_width 0.054
-set row_height 0.270
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+set die_x1  [expr {$die_width / double($dbu)}]
+set die_y1  [expr {$die_height / double($dbu)}]
 set core_x0 $die_margin
 set core_y0 $die_margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1  [expr {$core_x1 + $die_margin}]
-set die_y1  [expr {$core_y1 + $die_margin}]
-puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.1f um2)" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+set core_x1 [expr {$die_x1 - $die_margin}]
+set core_y1 [expr {$die_y1 - $die_margin}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, %.1f%% at the start" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site -die_area "0 0 $die_x1 $die_y1" \
   -core_area "$core_x0 $core_y0 $core_x1 $core_y1"
@@ -128,41 +135,21 @@ dict for {name inst} $srams {
   $inst setPlacementStatus FIRM
 }
 
-# Pins
-# Clock and core reset sit at the middle of the south edge. Scan ports follow the chains'
-# strips from west to east, each chain's input and output side by side.
-proc track_x {x} { expr {0.012 + round(($x - 0.012) / 0.048) * 0.048} }
-set middle [expr {($core_x0 + $core_x1) / 2.0}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location "[track_x $middle] 0" \
-  -pin_size {0.024 0.240} -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location "[track_x [expr {$middle + 1.0}]] 0" \
-  -pin_size {0.024 0.240} -force_to_die_boundary
-place_pin -pin_name scan_en -layer $pin_layer_vertical -location "[track_x [expr {$middle - 1.0}]] 0" \
-  -pin_size {0.024 0.240} -force_to_die_boundary
-set strip [expr {$core_width / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set x [expr {$core_x0 + ($chain + 0.5) * $strip}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
-    -location "[track_x [expr {$x - 0.5}]] 0" -pin_size {0.024 0.240} -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
-    -location "[track_x [expr {$x + 0.5}]] 0" -pin_size {0.024 0.240} -force_to_die_boundary
+# Pins, each on its frozen shape
+set tech [$db getTech]
+foreach pin $frozen_pins {
+  lassign $pin name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "pins: the netlist has no port $name" }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
 }
-
-# West data pins in the band between the luma rows, ring pins over the middle of the north edge
-set band_low  [expr {round($core_y0 + $sram_height + $macro_halo)}]
-set band_high [expr {round($core_y1 - $sram_height - $macro_halo)}]
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-  }
-  return $names
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] != 1} { error "pins: port [$bterm getName] has no frozen pin" }
 }
-set_io_pin_constraint -pin_names [port_names [dict get $pin_sides west]] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [port_names [dict get $pin_sides east]] -region right:$band_low-$band_high
-set_io_pin_constraint -pin_names [port_names [dict get $pin_sides north]] \
-  -region top:[expr {round($core_x0 + $core_width * 0.4)}]-[expr {round($core_x0 + $core_width * 0.6)}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+puts "pins: [llength $frozen_pins] frozen pins"
 
 # Taps, with rows cut around the halos
 # Rows left narrower than row_min_width beside an SRAM would get no taps, so they are removed.
