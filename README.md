@@ -14,7 +14,8 @@ on M2 to M4 in blue and on M5 and M6 in orange.
 
 ## Targets and results
 
-RTL freeze: commit 5821819. Frozen outline: die 199.476 x 154.440 um (30,807 um2), core 195.156 x
+RTL freeze: commit 5821819, which release 1.2 carries; the RTL has changed once since, at 1f6b896
+(release 1.3, below). Frozen outline: die 199.476 x 154.440 um (30,807 um2), core 195.156 x
 150.120 um.
 
 The block is handed off as release 1.2: release 1.0's final database with its clock trunk rerouted
@@ -69,16 +70,59 @@ without a tap and drawings over the cells; no device is extracted.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
+## Release 1.3, not yet signed off
+
+Release 1.3 is to hand off the RTL of commit 1f6b896, where a picture start takes the settings
+set that no stored or draining CTU holds (the Staffa-CCALF plan, Settings; the bench's run
+`freeset` fails without it), laid out by release 1.2's flow and ECO 1. `make signoff` at the
+current commit builds it, but no build of it at the frozen outline and pins has run, so release
+1.2 stays the hand-off: the target table above, the committed views and the integration notes are
+release 1.2's.
+
+Run release-4 (runs/release-4.rst) built the new RTL through ECO 1 and its views, and met four
+problems of the flow that builds of release 1.2's unchanged netlist had never reached:
+
+- Synthesis mapped the correlation lanes' A1 stage about 190 ps slower, and the first try missed
+  setup by 94 ps at global route on the accumulators. Placement now copies the two accumulator
+  select registers beside their loads (`flow/register_copies.tcl`), which took placement from
+  -83.9 to -0.7 ps.
+- The hold swap round stopped on a bus register's name, and the trunk passes stopped after a pass
+  with new markers; both are mended, and the build went on in the same folder.
+- Its outline (199.854 x 154.710 um) and data pins were not the frozen ones, since the floorplan
+  derived the core from the netlist's area and left the bus pins to the pin placer. The floorplan
+  now takes the die and every signal pin from release 1.2's abstract (`flow/frozen_pins.tcl`,
+  written by `scripts/frozen_pins.py`); a placement of the current netlist with them reads -1.56 ps
+  of setup. That layout was not published.
+
+Release 1.3 runs every script of ECO 1 as release 1.2 does, the hold branches included, so no ECO
+or metal-change script is left that it does not need.
+
+On release-4's layout the signoff command (`make signoff` without `--record`, judged against
+release 1.2's committed views and figures) gave SIGNOFF FAIL: 28 checks passed, slack among
+them (setup +6.2 ps at SS and hold +4.6 ps at FF, both on paths between flops), DRC, LVS,
+routing, equivalence and the frozen check of ECO 1; goals failed on the die area (30,919 um2),
+faults erred where the clean project already failed an own check, and rebuilt was open. Of the own checks, the three
+manufacturability rules (0 trunk wires below M5 away from the pins), scan flush (6,951 flops),
+four-state outputs and SLVT (9.93%) passed; utilization failed on the outline, and clock slew at
+the tree pins failed at SS, 69.2 ps on 13 pins (the trunk nets to the clock gates of the
+correlation array and the Cr queue, and two free-branch buffers; 55.1 ps at TT). That clock-slew
+miss is the open item that a build at the frozen outline is most likely to meet again; the
+release 2.0 base's tree stage splits such heavy trunk nets, and release 1.2's does not.
+signoff/pending lists that miss, the fault it leaves unjudged, and the rebuilt check until the
+views of a release 1.3 build are published.
+
 ## Release 2.0 base, in development
 
-Release 2.0 is to rebuild the base layers from the frozen RTL with the same outline and pins, with
-fewer hold cells, less area and power, the trunk rule and hold met inside the flow, spare cells
-for metal-only ECOs, and a routing stage that repeats. Its flow (`flow/r2/`, `flow/spare_cells.tcl`,
+Release 2.0 is to rebuild the base layers with the same outline and pins, with fewer hold cells,
+less area and power, the trunk rule and hold met inside the flow, spare cells for metal-only ECOs,
+and a routing stage that repeats. Its flow (`flow/r2/`, `flow/spare_cells.tcl`,
 `flow/scan_reorder.tcl`) builds in `build/r2` with `make signoff-r2` and is signed off on the level
-`ccalf_stats_r2`; `make signoff` still builds and signs off release 1.2. Release 1.2 stays the
-hand-off until a clean build of the base passes and one commit makes `make signoff` build it
-alone. What the base changes and why is in the Staffa-CCALF plan (Release 2.0 base), from the
-measurements of release 1.2 in runs/power-1.rst.
+`ccalf_stats_r2`; it is not part of `make signoff` or CI, and no build of it has passed. What the
+base changes and why is in the Staffa-CCALF plan (Release 2.0 base), from the measurements of
+release 1.2 in runs/power-1.rst. Base-1 and base-2 were built from the RTL before the settings-set
+change (1f6b896), and the base's placement script (`flow/r2/place.tcl`) does not make the
+accumulator select copies that release 1.3 needed to meet setup, so `make signoff-r2` on the
+current RTL has not been run and may miss setup.
 
 The first build, base-1 (runs/base-1.rst), ran through sign-off: SIGNOFF FAIL on one hold miss
 (-0.36 ps at FF into an SRAM's write enable, an estimate) and on fault and record items that follow
@@ -105,14 +149,11 @@ tree repeated byte for byte in a second checkout).
 
 ## Release 1.2
 
-Release 1.2 is commit 42ddda8. Its scripts, views and configurations are those of commit 90eb558,
-at which release-3's `make signoff` ran; 42ddda8 adds the figures that run recorded
-(runs/signoff.csv), and the release bars ran there on the same build. Later commits add the
-release 2.0 base beside it. They also change two of the ECO's scripts: eco/trunk_eco.sh can leave
-out the hold branches (`ECO_HOLD_BRANCHES=0`, which release 1.2 does not set), and
-eco/trunk_reroute.tcl lifts dont_touch for each run and sets it again, where release 1.0's layout
-has no dont_touch cell. `make signoff` at those commits therefore runs the ECO stage of release
-1.2 again; it has not been run there, and 42ddda8 rebuilds release 1.2 as released.
+Release 1.2 is commit 42ddda8, and `make signoff` there rebuilds it as released, with the RTL
+before the settings-set change. Its scripts, views and configurations are those of commit
+90eb558, at which release-3's `make signoff` ran; 42ddda8 adds the figures that run recorded
+(runs/signoff.csv), and the release bars ran there on the same build. Release 1.3 runs the same
+flow and ECO on the new RTL, with the accumulator select copies added at placement.
 
 Release 1.2 keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of
 the clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4
@@ -246,6 +287,18 @@ configuration does not list them.
 - Until the switch, the base's stage scripts in `flow/r2/` repeat most of release 1.2's
   (`flow/place.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/views.tcl`), which stay as they were
   built; the switch retires the older copies.
+- Synthesis maps the flat design in one ABC run, so an edit anywhere can move the mapping of
+  unrelated logic: the settings-set change left the correlation lanes' A1 stage about 190 ps
+  slower at synthesis (runs/release-4.rst). The accumulator select copies at placement gave the
+  margin back on that build; the next RTL edit can move another path in the same way.
+- The bench's run `freeset` judges that luma has stopped by 2,000 quiet core cycles, so a stall
+  that ends later is not told apart from a stop; the set that a picture takes shows only through
+  its records (count and coefficients); and it runs one seed with fixed picture shapes.
+- The bench models the ring reset window more strictly than the Staffa-CCALF interface states
+  (headers at ring edges 1 to 3 after `ring_rst_n` rises not executed, edge 4 either, where the
+  interface gives edge 1 not executed, edge 2 either and edge 3 on executed). No run places a
+  header at edges 2 to 4, so neither the bench's model nor the interface's statement of those
+  edges is tested.
 - The spare-cell check allows 10% fewer clusters than the share gives, for the logic cells that
   repair adds, so it would pass a layout that lost up to five whole clusters from the end of the
   numbering; one cell removed fails it.
