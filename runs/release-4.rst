@@ -147,7 +147,10 @@ clock inputs of the correlation array's and the Cr queue's gates and two free-br
 Open
 ----
 
-- No build at the frozen outline and pins has run; the next ``make signoff`` is release 1.3's first.
+- No build at the frozen outline and pins has run to the end; the next ``make signoff`` is
+  release 1.3's first. A trial of the current flow (6085175) through the tree stage, in a scratch
+  folder, read +2.74 ps of setup and -1.94 ps of hold after the tree's repair (5,292 hold buffers),
+  against +7.63 and -2.05 ps (5,131) on this build.
 - Clock slew at the tree pins missed 60 ps at SS on this layout. Release 1.2's tree stage has no
   step that splits a heavy trunk net; the release 2.0 base's has one (``clock_split_slew``), not
   tried here.
