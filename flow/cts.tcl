@@ -256,6 +256,55 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_max_wire
 detailed_placement
 
+# Trunk nets over the slew target
+# The wire-length repair leaves a net short in every branch but heavy in all: on the layout of
+# run release-4 the trunk nets to the east half's clock gates slewed at up to 69.2 ps at SS. The
+# loads of such a net are split in two by location, each half behind a buffer of its own at its
+# centre, so that both halves keep the same depth.
+proc clock_net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    if {![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set trunk 1
+    foreach iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|DLL)} [$master getName]]} { set trunk 0 }
+    }
+    if {!$trunk || [llength $loads] < 2 || [clock_net_slew $net] <= $clock_split_slew} continue
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+    set half [expr {[llength $sorted] / 2}]
+    set part 0
+    foreach members [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set pins [lmap member $members { set iterm [lindex $member 0]; string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+      lassign [centre [lmap member $members { concat [list [lindex $member 0]] [[[lindex $member 0] getInst] getLocation] }]] x y
+      set name [$net getName]_split_$part
+      insert_buffer -buffer_cell $clock_split_buffer -net [$net getName] -load_pins $pins \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name $name
+      [[lindex $members 0 0] getNet] setSigType CLOCK
+      incr part
+    }
+    puts "clock net [$net getName]: [llength $loads] loads split in two"
+    incr split
+  }
+  detailed_placement
+  if {!$split} break
+}
+
 # Clock gate sizes
 # Once the tree is built, a gate drives the first buffers of its tree. Each gets the smallest
 # size whose output slews at most gate_max_slew at the slow corner.

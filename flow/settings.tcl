@@ -147,6 +147,10 @@ set clock_sink_reach     75.0
 set clock_max_wire       60
 set clock_sink_buffer    BUFx4_ASAP7_75t_L
 set clock_max_slew       60
+# A trunk net whose loads slew over clock_split_slew at SS on the placement estimate is split in
+# two (10 ps under the clock slew limit, for the routed wires)
+set clock_split_slew     50
+set clock_split_buffer   BUFx12_ASAP7_75t_L
 
 # Timing repair (ps, and percent for slew and capacitance)
 # Long nets slow down more once extracted than the resizer estimates, so slew and capacitance
