@@ -298,6 +298,10 @@ alike and the trunk holds only long nets.
   locally, and the padding only runs while its gate is open.
 * A clock sink more than 75 um from its driver gets a buffer halfway. This is the scan lockup
   latch, which sits where chain 8 turns to the ring domain.
+* A trunk net whose loads slew over 50 ps at SS on the placement estimate is split: its loads
+  are halved by place along the net's longer side, and each half gets a BUFx12 at its centre, so
+  both keep one depth. Without it the trunk nets to the east half's gates slewed at up to 69.2 ps
+  at SS on a routed layout of release 1.3's netlist (run release-4).
 
 No useful skew is planned. The phase selects of the correlation array were clocked early by an
 ECO on route-5, because the gated trees then arrived about 100 ps before the free branches at

@@ -4,18 +4,31 @@
 # an OpenROAD run of its own
 # Usage: ECO_START=file.odb BUILD_DIR=build/eco1 [OPENROAD=command] sh eco/trunk_eco.sh
 #        (writes $BUILD_DIR/flow/final.odb with its DEF and netlist; OPENROAD as the Makefile
-#        sets it, with address-space randomisation off)
+#        sets it, with address-space randomisation off; ECO_RESUME_PASS=n goes on in a stage
+#        that stopped after pass n's route: the files of passes 1 to n are kept, and pass n starts
+#        at its design-rule check)
 set -eu
 
 flow=$BUILD_DIR/flow
 openroad=${OPENROAD:-setarch $(uname -m) -R openroad -no_init -exit}
 mkdir -p "$flow"
-rm -f "$flow"/final.odb "$flow"/final.def "$flow"/final.v "$flow"/final.rpt "$flow"/pass* "$flow"/branch* \
-  "$flow"/extra_nets.txt "$flow"/persist_markers.txt
-touch "$flow/extra_nets.txt" "$flow/persist_markers.txt" "$flow/branch_markers.txt"
+resume=${ECO_RESUME_PASS:-0}
+if [ "$resume" -eq 0 ]; then
+  rm -f "$flow"/final.odb "$flow"/final.def "$flow"/final.v "$flow"/final.rpt "$flow"/pass* "$flow"/branch* \
+    "$flow"/extra_nets.txt "$flow"/persist_markers.txt
+  touch "$flow/extra_nets.txt" "$flow/persist_markers.txt" "$flow/branch_markers.txt"
 
-# Markers of the start, which the ECO must not add to
-DRC_DB=$ECO_START DRC_OUT=$flow/start_drc.rpt $openroad eco/drc_markers.tcl
+  # Markers of the start, which the ECO must not add to
+  DRC_DB=$ECO_START DRC_OUT=$flow/start_drc.rpt $openroad eco/drc_markers.tcl
+else
+  for file in start_drc.rpt extra_nets.txt persist_markers.txt pass$resume.odb pass$resume.def \
+    pass$resume.v pass$resume.rpt; do
+    [ -f "$flow/$file" ] || { echo "trunk_eco: resume at pass $resume without $flow/$file"; exit 1; }
+  done
+  rm -f "$flow"/final.odb "$flow"/final.def "$flow"/final.v "$flow"/final.rpt "$flow"/branch*
+  touch "$flow/branch_markers.txt"
+  echo "trunk_eco: going on at pass $resume's design-rule check"
+fi
 
 # One group's route, with a fence of 0.35 um, then 0.42 um, then the guides alone
 route_group() {
@@ -40,9 +53,17 @@ route_group() {
 # strap between two gates' clock pins.
 trunk_stubs() {
   log=$flow/pass${1}_rule.log
-  CHECK_DB=$flow/pass$1.odb CHECK_RULES=trunk $openroad scripts/check_rules.tcl > "$log" 2>&1
+  # The check ends with status 1 when it finds wires; any other ending is a failure of the stage
+  status=0
+  CHECK_DB=$flow/pass$1.odb CHECK_RULES=trunk $openroad scripts/check_rules.tcl > "$log" 2>&1 || status=$?
   count=$(sed -n 's/^rule trunk: \([0-9]*\) wires below M5 away from the nets. pins$/\1/p' "$log")
   [ -n "$count" ] || { tail -n 20 "$log"; echo "trunk_eco: no trunk rule count in $log"; exit 1; }
+  if ! { [ "$status" -eq 0 ] && [ "$count" -eq 0 ] && grep -q '^rules: PASS' "$log"; } &&
+     ! { [ "$status" -eq 1 ] && [ "$count" -gt 0 ] && grep -q "^rules: FAIL $count violations" "$log"; }; then
+    tail -n 20 "$log"
+    echo "trunk_eco: the trunk rule check ended with status $status and $count wires"
+    exit 1
+  fi
   sed -n 's/^  \([^ :]*\): \(M[1-4]\) (\([-0-9.]*\) \([-0-9.]*\)) to (\([-0-9.]*\) \([-0-9.]*\))$/\1 | \2 \3 \4 \5 \6/p' \
     "$log" > "$flow/pass${1}_stubs.txt"
   listed=$(wc -l < "$flow/pass${1}_stubs.txt")
@@ -60,19 +81,23 @@ trunk_stubs() {
 # with the group of the trunk net that the marker names with it. A marker that comes back after
 # its nets were routed together is blocked in the next pass. Every pass starts from release 1.0's
 # database again; at most six passes.
-pass=1
+pass=$((resume > 0 ? resume : 1))
 while :; do
-  route_group $pass 1 "$ECO_START"
-  groups=$(sed -n 's/^trunk: group 1 of \([0-9]*\),.*/\1/p' "$flow/pass${pass}_g1.rpt")
-  [ -n "$groups" ] || { echo "trunk_eco: no group count in $flow/pass${pass}_g1.rpt"; exit 1; }
-  group=2
-  while [ "$group" -le "$groups" ]; do
-    route_group $pass $group "$flow/pass${pass}_g$((group - 1)).odb"
-    group=$((group + 1))
-  done
-  for kind in odb def v rpt; do
-    cp "$flow/pass${pass}_g$groups.$kind" "$flow/pass$pass.$kind"
-  done
+  groups=$(sed -n 's/^trunk: group 1 of \([0-9]*\),.*/\1/p' "$flow/pass${pass}_g1.rpt" 2>/dev/null || true)
+  if [ "$pass" -ne "$resume" ]; then
+    route_group $pass 1 "$ECO_START"
+    groups=$(sed -n 's/^trunk: group 1 of \([0-9]*\),.*/\1/p' "$flow/pass${pass}_g1.rpt")
+    [ -n "$groups" ] || { echo "trunk_eco: no group count in $flow/pass${pass}_g1.rpt"; exit 1; }
+    group=2
+    while [ "$group" -le "$groups" ]; do
+      route_group $pass $group "$flow/pass${pass}_g$((group - 1)).odb"
+      group=$((group + 1))
+    done
+    for kind in odb def v rpt; do
+      cp "$flow/pass${pass}_g$groups.$kind" "$flow/pass$pass.$kind"
+    done
+  fi
+  [ -n "$groups" ] || { echo "trunk_eco: no group count for pass $pass"; exit 1; }
 
   DRC_DB=$flow/pass$pass.odb DRC_OUT=$flow/pass${pass}_drc.rpt DRC_BASELINE=$flow/start_drc.rpt \
     DRC_NETS=$flow/extra_nets.txt DRC_PERSIST=$flow/persist_markers.txt $openroad eco/drc_markers.tcl | grep '^drc:'
