@@ -29,6 +29,7 @@ power-1    release 1.2 measured  ECO final   n/a      n/a      +2.4      n/a    
 base-1     c514046 to 880800e    final       +5.3     0        -0.36     0        0   52,095, 7,470 um2
 base-2     880800e, margin 12    final       +2.6     0        +4.1      0        0   7,507 um2
 release-4  1f6b896 to a8fb0e8    ECO views   +6.2     0        +4.6      0        0   7,789 um2, wrong outline
+release-5  976dc7d to d1ffd7e    ECO final   +11.4    0        +2.3      0        0   56,423, 7,770 um2, port skew
 ========== ===================== =========== ======== ======== ========= ======== === ========================
 
 Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
@@ -40,12 +41,13 @@ Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <rou
 check passing), `repro-3 <repro-3.rst>`_, `power-1 <power-1.rst>`_ (hold cells by class and
 power by group on release 1.2), `base-1 <base-1.rst>`_ (first builds of the release 2.0 base,
 SIGNOFF FAIL on one hold miss), `release-4 <release-4.rst>`_ (release 1.3's RTL through ECO 1;
-not at the frozen outline and pins, so not a hand-off).
+not at the frozen outline and pins, so not a hand-off), `release-5 <release-5.rst>`_ (release
+1.3 at the frozen outline and pins; SIGNOFF FAIL on the port skew of one register).
 
 Route-6's timing is the flow's own view of both modes on extracted parasitics of e1's routed
 layout; release-1's is the signoff command's (SIGNOFF PASS). Repro-1's is the flow's own report
 of its final layout after the ECO stages' swaps; eco1's is the signoff command's slack check
-on attempt t26 alone; release-2's, release-3's and release-4's are the signoff command's on the
-ECO's level. Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
+on attempt t26 alone; release-2's, release-3's, release-4's and release-5's are the signoff command's on
+the ECO's level. Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
 at the fast corner), before its ECO stopped. Route-2's and later runs' are the signoff command's, on the final
 layout, worst over the corners for hold.

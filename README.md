@@ -74,42 +74,57 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 Release 1.3 is to hand off the RTL of commit 1f6b896, where a picture start takes the settings
 set that no stored or draining CTU holds (the Staffa-CCALF plan, Settings; the bench's run
-`freeset` fails without it), laid out by release 1.2's flow and ECO 1. `make signoff` at the
-current commit builds it, but no build of it at the frozen outline and pins has run, so release
-1.2 stays the hand-off: the target table above, the committed views and the integration notes are
-release 1.2's.
+`freeset` fails without it), laid out by release 1.2's flow and metal-only ECO 1 with three
+changes of the flow:
 
-Run release-4 (runs/release-4.rst) built the new RTL through ECO 1 and its views, and met four
-problems of the flow that builds of release 1.2's unchanged netlist had never reached:
+- Placement copies the two accumulator select registers of the correlation array beside their
+  loads (`flow/register_copies.tcl`): synthesis of the new RTL mapped the correlation lanes' A1
+  stage about 190 ps slower, and without the copies setup missed by 94 ps at global route
+  (runs/release-4.rst).
+- The floorplan takes the die and every signal pin from release 1.2's abstract
+  (`flow/frozen_pins.tcl`, written by `scripts/frozen_pins.py`), so the outline and pins stay the
+  frozen ones whatever the netlist's area.
+- The tree stage splits a clock trunk net whose loads slew over 50 ps at SS on the placement
+  estimate (the Staffa-CCALF plan, Clock structure); without it, the new RTL's first layout
+  failed the clock-slew check at SS with 69.2 ps.
 
-- Synthesis mapped the correlation lanes' A1 stage about 190 ps slower, and the first try missed
-  setup by 94 ps at global route on the accumulators. Placement now copies the two accumulator
-  select registers beside their loads (`flow/register_copies.tcl`), which took placement from
-  -83.9 to -0.7 ps.
-- The hold swap round stopped on a bus register's name, and the trunk passes stopped after a pass
-  with new markers; both are mended, and the build went on in the same folder.
-- Its outline (199.854 x 154.710 um) and data pins were not the frozen ones, since the floorplan
-  derived the core from the netlist's area and left the bus pins to the pin placer. The floorplan
-  now takes the die and every signal pin from release 1.2's abstract (`flow/frozen_pins.tcl`,
-  written by `scripts/frozen_pins.py`); a placement of the current netlist with them reads -1.56 ps
-  of setup. That layout was not published.
+ECO 1 runs as in release 1.2, its hold branches included, so every ECO and metal-change script
+in the tree is used by `make signoff`.
 
-Release 1.3 runs every script of ECO 1 as release 1.2 does, the hold branches included, so no ECO
-or metal-change script is left that it does not need.
+Run release-5 (runs/release-5.rst, picture runs/release-5.png) built it at commit 976dc7d, from a
+fresh clone with an empty build folder, and continued its ECO stage at 3f55a7c after a script
+fault. The signoff command gave **SIGNOFF FAIL**: 29 checks passed and the clocks check failed on
+one item, the port skew of `clk`
+at SS in `func`, where one port register (`u_luma_store.write_enable[0][2]_reg`, beside its SRAM's
+write enable at the south edge) is clocked 57.8 ps after the port registers' mean against a limit
+of 47.6 ps (TT 46.0, FF 40.0 ps pass). Every other check passed, the rebuilt check on views
+published from the same build among them, and so did every own check on the ECO's layout. Its
+figures against release 1.2, the signoff command's unless named:
 
-On release-4's layout the signoff command (`make signoff` without `--record`, judged against
-release 1.2's committed views and figures) gave SIGNOFF FAIL: 28 checks passed, slack among
-them (setup +6.2 ps at SS and hold +4.6 ps at FF, both on paths between flops), DRC, LVS,
-routing, equivalence and the frozen check of ECO 1; goals failed on the die area (30,919 um2),
-faults erred where the clean project already failed an own check, and rebuilt was open. Of the own checks, the three
-manufacturability rules (0 trunk wires below M5 away from the pins), scan flush (6,951 flops),
-four-state outputs and SLVT (9.93%) passed; utilization failed on the outline, and clock slew at
-the tree pins failed at SS, 69.2 ps on 13 pins (the trunk nets to the clock gates of the
-correlation array and the Cr queue, and two free-branch buffers; 55.1 ps at TT). That clock-slew
-miss is the open item that a build at the frozen outline is most likely to meet again; the
-release 2.0 base's tree stage splits such heavy trunk nets, and release 1.2's does not.
-signoff/pending lists that miss, the fault it leaves unjudged, and the rebuilt check until the
-views of a release 1.3 build are published.
+| Figure | Release 1.2 (release-3) | Release-5 |
+|---|---|---|
+| Setup at SS / TT / FF, `func` | +14.3 / +130.1 / +188.3 ps | +11.4 / +134.5 / +189.8 ps |
+| Hold, worst | +2.4 ps (FF, into an SRAM's write enable; an estimate) | +2.3 ps (FF, `scan_in[7]` into a flop's scan input) |
+| Setup at SS, `shift` | +483.4 ps | +465.5 ps |
+| Port skew of `clk`, SS / TT / FF (limit 47.6 ps) | 19.8 / 16.9 / 15.4 ps | **57.8** / 46.0 / 40.0 ps |
+| `clk` insertion delay, SS / TT / FF | 306 / 228 / 184 ps | 321 / 239 / 192 ps |
+| Clock slew at every tree pin, SS / TT / FF (own check) | 55.8 / 46.6 / 43.7 ps | 57.0 / 46.1 / 42.6 ps |
+| Cells synthesized; in the final layout | 49,659; 55,959 | 49,956; 56,423 |
+| Cell area | 7,717.8 um2 | 7,769.7 um2 |
+| Utilization of the frozen core (own check) | 50.3% | 50.5% |
+| SLVT share (own check) | 12.04% | 9.72% |
+| Scan flops flushed (own check) | 6,938 | 6,951 |
+| Trunk wires below M5 away from the pins (own check): before ECO 1 / after | 30 / 0 | 24 / 0 |
+| Power at TT on the workload; static IR drop, VDD (estimates) | 49.5 mW; 0.70% | 49.7 mW; 0.70% |
+| LEF abstract (outline, pins, obstructions) | | equal to release 1.2's |
+
+So release 1.2 stays the hand-off: the target table above, the committed views, runs/signoff.csv
+and the integration notes are release 1.2's, and signoff/pending lists the port skew and the
+rebuilt check. The tree stage had hung that register about 60 um from its driver, behind two
+wire-repair buffers that stand beside the driver; the register sits in the south-west corner
+beside its SRAM, where no clock buffer stands, and is the first flop of scan chain 1.
+One remedy, moving far registers to a nearer leaf in the tree stage, was tried on the placement
+estimate and not kept (runs/release-5.rst); the item is open.
 
 ## Release 2.0 base, in development
 
@@ -153,7 +168,7 @@ Release 1.2 is commit 42ddda8, and `make signoff` there rebuilds it as released,
 before the settings-set change. Its scripts, views and configurations are those of commit
 90eb558, at which release-3's `make signoff` ran; 42ddda8 adds the figures that run recorded
 (runs/signoff.csv), and the release bars ran there on the same build. Release 1.3 runs the same
-flow and ECO on the new RTL, with the accumulator select copies added at placement.
+ECO on the new RTL, after the three changes of the flow named above.
 
 Release 1.2 keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of
 the clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4
@@ -230,8 +245,9 @@ configuration does not list them.
 
 - The clock trunk rule is open on release 1.0 (signoff/pending, 30 wires) and was on release 1.1
   (4 stubs); release 1.2 meets it (runs/release-3.rst).
-- The hold margin is thin: +3.5 ps on release 1.0, +0.16 ps on release 1.1, and +2.4 ps on
-  release 1.2 (FF, into an SRAM with a typical view only, so an estimate). A metal-only ECO adds
+- The hold margin is thin: +3.5 ps on release 1.0, +0.16 ps on release 1.1, +2.4 ps on
+  release 1.2 (FF, into an SRAM with a typical view only, so an estimate), and +2.3 ps on
+  release-5's layout of release 1.3 (FF, from `scan_in[7]`). A metal-only ECO adds
   no cell; release 1.2's hold branches, open wires added for their capacitance, give the commit
   handshake's crossing its margin, with a length (14 um) chosen on one layout, not computed from
   each build's slack. The incremental detailed route of release 1.0's timing ECO stopped on flop
@@ -299,6 +315,12 @@ configuration does not list them.
   interface gives edge 1 not executed, edge 2 either and edge 3 on executed). No run places a
   header at edges 2 to 4, so neither the bench's model nor the interface's statement of those
   edges is tested.
+- Code repeated across scripts: `flow/register_copies.tcl` repeats the 12 lines of the small-region
+  merge of `flow/cts.tcl`, and the trunk-net split of `flow/cts.tcl` is a copy of the release 2.0
+  base's in `flow/r2/cts.tcl`.
+- ECO 1's stage can go on after a stop at a pass's design-rule check (`ECO_RESUME_PASS`), keeping
+  the earlier passes' files; that is sound only while the passes' inputs are unchanged, which the
+  stage does not check. Release-5 went on so once (runs/release-5.rst).
 - The spare-cell check allows 10% fewer clusters than the share gives, for the logic cells that
   repair adds, so it would pass a layout that lost up to five whole clusters from the end of the
   numbering; one cell removed fails it.
