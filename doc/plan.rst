@@ -296,6 +296,10 @@ alike and the trunk holds only long nets.
   buffers on the trunk. These are taken out, and each gate or branch buffer that a chain fed gets
   the same number of buffers on its own output. The trunk then has no net short enough to route
   locally, and the padding only runs while its gate is open.
+* A register more than 40 um from the buffer that drives it gets a BUFx4 of its own beside it,
+  fed from that buffer's input net, so that it keeps the tree's depth without the long wire.
+  These are four of the luma store's write-enable registers, which stand at the north and south
+  edges beside the west SRAMs' write-enable pins, where no clock buffer stands.
 * A clock sink more than 75 um from its driver gets a buffer halfway. This is the scan lockup
   latch, which sits where chain 8 turns to the ring domain.
 * A trunk net whose loads slew over 50 ps at SS on the placement estimate is split: its loads

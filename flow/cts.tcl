@@ -225,6 +225,48 @@ foreach net [$block getNets] {
 puts "latency balance: [llength $delay_names] delay buffers on the trunk replaced by $moved below the gates"
 detailed_placement
 
+# Far sinks
+# The tree builder can hang a register far from its driver: on run release-5 four of the luma
+# store's write-enable registers, at the north and south edges beside the west SRAMs' pins, stood
+# 45 to 61 um from their drivers, where no clock buffer stands, and one of them, a port register,
+# was clocked 57.8 ps after the port registers' mean at SS. A register more than clock_far_sink
+# from the buffer that drives it gets a buffer of its own beside it, fed from that buffer's input
+# net, so that it keeps the tree's depth without the long wire.
+set far [expr {round($clock_far_sink * $dbu)}]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  set driver [$driver getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far} { lappend far_sinks [list $iterm $driver $distance] }
+  }
+}
+foreach entry $far_sinks {
+  lassign $entry iterm driver distance
+  set inputs [lmap input [$driver getITerms] { if {[$input isInputSignal]} { $input getNet } else continue }]
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[llength $inputs] != 1 || [lindex $inputs 0] eq "NULL"} {
+    puts "far sink $name: its driver [$driver getName] has no single input net"
+    continue
+  }
+  set parent [lindex $inputs 0]
+  $iterm disconnect
+  $iterm connect $parent
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $clock_sink_buffer -net [$parent getName] -load_pins [list $name/CLK] \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name ${name}_clock_leaf
+  [$iterm getNet] setSigType CLOCK
+  puts [format "far sink %s: %.1f um from %s, now behind its own buffer on %s" $name \
+    [expr {$distance / double($dbu)}] [$driver getName] [$parent getName]]
+}
+detailed_placement
+
 # Distant clock sinks
 # The scan lockup latch is clocked from the tree of the flop ahead of it in its chain, but sits
 # where the chain turns to the ring domain, up to 86 um from that tree's nearest buffer, and its

@@ -144,6 +144,7 @@ set cts_cluster_diameter 40
 set cts_options          {}
 set gate_delay_buffer    BUFx12_ASAP7_75t_L
 set clock_sink_reach     75.0
+set clock_far_sink       40.0
 set clock_max_wire       60
 set clock_sink_buffer    BUFx4_ASAP7_75t_L
 set clock_max_slew       60

@@ -161,11 +161,30 @@ went from under +36.5 to +52.9 ps. Setup and hold after the tree did not change 
 +5.44 ps). The scratch run shared its folder with an earlier, faulty copy of the same step that
 was still running; the database measured is the later run's, written last.
 
+A second remedy is kept in the tree stage: a register more than 40 um from the buffer that drives
+it is moved to that buffer's input net behind a BUFx4 of its own, placed beside the register, so
+that it keeps the tree's depth without the long wire. The same scratch measurement, on the same
+placement (a run of its own in a fresh folder):
+
+=========================================== ====================== ======================
+Tree stage on release-5's placement         as built (976dc7d)     with the far-sink step
+=========================================== ====================== ======================
+Registers given a buffer of their own       none                   4 (44 to 62 um away)
+``write_enable[0][2]_reg``, SS estimate     +72.1 ps               +27.5 ps
+Four far write-enable registers, worst      +72.1 ps               +27.9 ps
+Worst ``clk`` register overall              +72.1 ps               +38.0 ps
+Worst clock slew at SS, estimate            49.8 ps                49.8 ps
+Setup / hold after the tree's repair        +8.24 / +5.44 ps       +8.24 / +5.44 ps
+=========================================== ====================== ======================
+
+Arrivals are the late arrival at SS against the mean of all ``clk`` registers, with placement
+parasitics, not the port registers' mean that sign-off uses; on this build the sign-off figure
+was 57.8 ps where this estimate gave 72.1 ps.
+
 Open
 ----
 
 - Release 1.3 is not signed off: the port skew of ``write_enable[0][2]_reg`` at SS is the one
-  failing item. Remedies not yet tried: a clock buffer of its own beside the register, fed from
-  one level up so that it keeps the tree's depth; or a scan stitch that does not end a chain on a
-  register far from every clock buffer, which would make that register no port register.
+  failing item. The far-sink step is judged on the tree stage's estimate only; no full build
+  with it has run.
 - No release-bar run was made, and the run's recorded figures and views were not kept.

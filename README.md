@@ -123,8 +123,11 @@ and the integration notes are release 1.2's, and signoff/pending lists the port 
 rebuilt check. The tree stage had hung that register about 60 um from its driver, behind two
 wire-repair buffers that stand beside the driver; the register sits in the south-west corner
 beside its SRAM, where no clock buffer stands, and is the first flop of scan chain 1.
-One remedy, moving far registers to a nearer leaf in the tree stage, was tried on the placement
-estimate and not kept (runs/release-5.rst); the item is open.
+The tree stage now gives a register more than 40 um from its clock buffer a buffer of its own
+beside it, fed one level up (the Staffa-CCALF plan, Clock structure). On release-5's placement,
+in the tree stage alone, that register's estimated arrival at SS went from 72.1 to 27.5 ps after
+the registers' mean, with setup and hold after the tree unchanged (runs/release-5.rst); no full
+build with it has run, so the item stays open until the next `make signoff` passes.
 
 ## Release 2.0 base, in development
 
