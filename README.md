@@ -171,7 +171,7 @@ Release 1.2 is commit 42ddda8, and `make signoff` there rebuilds it as released,
 before the settings-set change. Its scripts, views and configurations are those of commit
 90eb558, at which release-3's `make signoff` ran; 42ddda8 adds the figures that run recorded
 (runs/signoff.csv), and the release bars ran there on the same build. Release 1.3 runs the same
-ECO on the new RTL, after the three changes of the flow named above.
+ECO on the new RTL, after the changes of the flow named above.
 
 Release 1.2 keeps every cell, place, pin and connection of release 1.0 and reroutes the 32 nets of
 the clock trunk (eco/trunk_eco.sh, runs/eco1.rst). Their guides are rebuilt on M5 and M6, M1 to M4
