@@ -6,15 +6,15 @@ inside. It routes on M1 to M7 and leaves M8 and M9 to the top. The SoC carries t
 one per encoder pipe, which share the register ring. The ports and registers are specified in the
 Staffa-CCALF interface and the internals in the Staffa-CCALF plan.
 
-Figures below name the run that produced them. The hand-off layout is release 1.2, release 1.0's
-database with its clock trunk rerouted by a metal-only ECO, built and signed off by run
-release-3. Release-1 is release 1.0's final layout; figures that still name route-5 describe an
-earlier layout and are marked so.
+Figures below name the run that produced them. The hand-off layout is release 1.3, the flow's
+final database with its clock trunk rerouted by a metal-only ECO, built and signed off by run
+release-6. Figures that name route-5 describe an earlier layout with the same outline and pins
+and are marked so.
 
 Hand-off views
 --------------
 
-``make eco1-views`` builds release 1.0's final layout and the ECO, and then writes the views
+``make eco1-views`` builds the flow's final layout and the ECO, and then writes the views
 below under ``build/eco1/flow/``, each corner and mode in a tool run of its own. The small text
 views are also committed in ``views/`` at the repository root.
 
@@ -114,8 +114,8 @@ belongs to the top, for signal and power alike, across the whole block. The abst
 only over the free tracks of groups without a strap, from 0.048 um beside each reserved track.
 A top wire on a reserved track must therefore have the minimum width of 0.032 um, or it breaks the
 M7 spacing to the block's wires beside it. M8 and M9 belong to the top, and the abstract blocks
-neither. The project's rule check found no block wire on a reserved track in release-3 (0 of
-2,271 M7 shapes).
+neither. The project's rule check found no block wire on a reserved track in release-6 (0 of
+2,278 M7 shapes).
 
 M8 straps of the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -133,8 +133,8 @@ Signoff's IR check feeds each rail at these crossings and at no other point.
 M7 pin at each crossing, and writes them to ``signoff/ccalf_stats.power.toml``. It stops with an
 error when a rail has no M7 pin or a point misses its pin. The specification's 2% static drop per
 rail covers the block's grid from the M7 pins down, and the top's drop down to its M8 straps adds
-to it. On route-5 the drop was 0.70% on VDD and 0.50% on VSS at 49.6 mW (TT, workload run), both
-estimates because they rest on the SRAMs' power. A top with another M8 pitch or phase must run the
+to it. On release-6 the drop was 0.70% on VDD and 0.50% on VSS at 49.7 mW (TT, workload run),
+both estimates because they rest on the SRAMs' power. A top with another M8 pitch or phase must run the
 IR check again on its own crossings, because the block's result holds only for the grid above.
 
 Clocks
@@ -153,24 +153,24 @@ an edge at the pin and builds nothing inside the block. The insertion delay belo
 arrival of the clock at its registers (the SRAM clock pins left out), measured from the pin.
 Every figure of this section depends on the clock tree, which differs between layouts.
 
-Figures of release-3 (release 1.2), from the signoff command's clocks and slack checks in
-``func``. The ECO moved them by no more than 3 ps from release 1.0's on the same build (305, 227
-and 183 ps of ``clk`` insertion delay; 18.7, 15.5 and 13.7 ps for its port registers).
+Figures of release-6 (release 1.3), from the signoff command's clocks and slack checks in
+``func``.
 
 ==================================================== ========== ========== ==========
 Figure                                               SS         TT         FF
 ==================================================== ========== ========== ==========
-``clk`` insertion delay                              306 ps     228 ps     184 ps
-``ring_clk`` insertion delay                         326 ps     240 ps     191 ps
-``clk`` port registers, furthest from the mean       19.8 ps    16.9 ps    15.4 ps
-``ring_clk`` port registers, furthest from the mean  11.3 ps    7.6 ps     5.7 ps
-Worst hold slack inside the block                    15.0 ps    7.8 ps     2.4 ps
+``clk`` insertion delay                              321 ps     239 ps     193 ps
+``ring_clk`` insertion delay                         348 ps     257 ps     204 ps
+``clk`` port registers, furthest from the mean       27.9 ps    23.7 ps    21.7 ps
+``ring_clk`` port registers, furthest from the mean  11.3 ps    7.8 ps     5.9 ps
+Worst hold slack                                     14.2 ps    9.0 ps     1.8 ps
 ==================================================== ========== ========== ==========
 
 The specification's limit for the port registers is 5% of the period from the mean, which in
 ``func`` is 47.6 ps for ``clk`` and 0.5 ns for ``ring_clk``.
-The worst hold slack at FF is a path into an SRAM's write enable, and an estimate, since the
-SRAMs have a typical timing view only.
+At TT and FF the worst hold path runs from ``scan_in[7]`` into a scan input of the chroma input
+buffer, with the minimum input budget of 0 ps (see Port timing). At SS it is a scan hop between
+two flops of the correlation array.
 
 Resets
 ------
@@ -253,13 +253,13 @@ Ports                                    Registers
 Scan
 ----
 
-Every flop is a scan flop on one of 16 chains, balanced to one flop. In route-5 the chains held
-6,938 flops, 434 on chains 0 to 9 and 433 on chains 10 to 15. Chain ``i`` enters at
+Every flop is a scan flop on one of 16 chains, balanced to one flop. In release-6 the chains
+hold 6,951 flops, 435 on chains 0 to 6 and 434 on chains 7 to 15. Chain ``i`` enters at
 ``scan_in[i]`` and leaves at ``scan_out[i]``, and the two pins stand side by side at the middle of
 the chain's strip on the south edge, chain 0 in the west. Each chain runs up the west half of its
 strip and down the east half. The kit's scan flop has only an inverted output, and each flop's
 scan input takes the previous flop's ``QN``, so a bit is inverted once at every flop it passes.
-It leaves a chain of 434 flops true and a chain of 433 flops inverted.
+It leaves a chain of 434 flops true and a chain of 435 flops inverted.
 
 ``scan_en`` drives the scan enable of the flops and the test enable of all clock gates, so all
 clocks run while it is high. It must be low in functional operation, and ``scan_out`` is
@@ -299,8 +299,8 @@ SRAM views
 
 The kit's ``fakeram_256x64`` has a typical Liberty view only, which the flow loads at every
 corner, and no layout. The SDC gives it twice the cell derate (10%) to cover the missing corners.
-Figures that rest on it are estimates: the timing of paths through the SRAMs, the power (49.6 mW
-at TT on the workload run of route-5, 34.3 mW of it in the SRAMs) and the static IR drop. The
+Figures that rest on it are estimates: the timing of paths through the SRAMs, the power (49.7 mW
+at TT on the workload run of release-6, 34.3 mW of it in the SRAMs) and the static IR drop. The
 Liberty models and the clock figures do not rest on it, since every port path starts and ends at
 flops outside the SRAMs and the insertion delay leaves the SRAM clock pins out.
 
@@ -309,4 +309,6 @@ Open items
 
 The sign-off items that are still open are listed, each with its figure, in ``signoff/pending``.
 The hand-off layout has none: it meets the signoff command's checks and the project's own,
-the three manufacturability rules included.
+the three manufacturability rules included. The one row lists the clock trunk rule on the flow's
+layout before the ECO, which is not handed off. The hold margin of +1.8 ps at FF on ``scan_in[7]``
+is thin, so the top must keep the 0 ps minimum budget of the scan inputs.

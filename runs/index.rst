@@ -30,6 +30,7 @@ base-1     c514046 to 880800e    final       +5.3     0        -0.36     0      
 base-2     880800e, margin 12    final       +2.6     0        +4.1      0        0   7,507 um2
 release-4  1f6b896 to a8fb0e8    ECO views   +6.2     0        +4.6      0        0   7,789 um2, wrong outline
 release-5  976dc7d to d1ffd7e    ECO final   +11.4    0        +2.3      0        0   56,423, 7,770 um2, port skew
+release-6  e6d5ac4 to a190a51    ECO final   +15.8    0        +1.8      0        0   56,433, 7,772 um2
 ========== ===================== =========== ======== ======== ========= ======== === ========================
 
 Records: `synth-cand <synth-cand.rst>`_, `place-2 <place-2.rst>`_, `route-1 <route-1.rst>`_,
@@ -42,12 +43,14 @@ check passing), `repro-3 <repro-3.rst>`_, `power-1 <power-1.rst>`_ (hold cells b
 power by group on release 1.2), `base-1 <base-1.rst>`_ (first builds of the release 2.0 base,
 SIGNOFF FAIL on one hold miss), `release-4 <release-4.rst>`_ (release 1.3's RTL through ECO 1;
 not at the frozen outline and pins, so not a hand-off), `release-5 <release-5.rst>`_ (release
-1.3 at the frozen outline and pins; SIGNOFF FAIL on the port skew of one register).
+1.3 at the frozen outline and pins; SIGNOFF FAIL on the port skew of one register),
+`release-6 <release-6.rst>`_ (release 1.3 with the tree stage's far-sink step; SIGNOFF PASS,
+every own check passing).
 
 Route-6's timing is the flow's own view of both modes on extracted parasitics of e1's routed
 layout; release-1's is the signoff command's (SIGNOFF PASS). Repro-1's is the flow's own report
 of its final layout after the ECO stages' swaps; eco1's is the signoff command's slack check
-on attempt t26 alone; release-2's, release-3's, release-4's and release-5's are the signoff command's on
+on attempt t26 alone; release-2's to release-6's are the signoff command's on
 the ECO's level. Route-1's timing is with parasitics extracted from the routed wires, in the flow's own view (hold
 at the fast corner), before its ECO stopped. Route-2's and later runs' are the signoff command's, on the final
 layout, worst over the corners for hold.

@@ -8,51 +8,54 @@ block `ccalf_stats` is closed flat on ASAP7 at 1.05 GHz with ten fakeram_256x64 
 
 ![Final layout](runs/final.png)
 
-The picture is the hand-off layout of run release-3, release 1.2 (`make picture-final`): eight
+The picture is the hand-off layout of run release-6, release 1.3 (`make picture-final`): eight
 luma SRAMs in two rows in the west half, the two record SRAMs in the east corners, signal routing
 on M2 to M4 in blue and on M5 and M6 in orange.
 
 ## Targets and results
 
-RTL freeze: commit 5821819, which release 1.2 carries; the RTL has changed once since, at 1f6b896
-(release 1.3, below). Frozen outline: die 199.476 x 154.440 um (30,807 um2), core 195.156 x
-150.120 um.
+RTL freeze: commit 5821819. The RTL has changed once since, at 1f6b896, where a picture start
+takes the settings set that no stored or draining CTU holds (the Staffa-CCALF plan, Settings).
+Frozen outline: die 199.476 x 154.440 um (30,807 um2), core 195.156 x 150.120 um, and the 250
+signal pins of release 1.2's abstract.
 
-The block is handed off as release 1.2: release 1.0's final database with its clock trunk rerouted
-by metal-only ECO 1 (level `ccalf_stats_eco1`) in its second form. All figures are from run
-release-3 (runs/release-3.rst) on that level: one uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 90eb558 with an empty build folder, which built
-release 1.0 and the ECO and ended with **SIGNOFF PASS** (30 checks; not applicable: lock, antenna,
-levels, record) and every one of the project's own checks passing on the ECO's layout, the three
-manufacturability rules included. The release bars, `signoff run signoff/ccalf_stats_eco1.toml
---release` on the same build at commit 42ddda8, gave **SIGNOFF PASS** (31 checks, record 16 of 16;
-not applicable: lock, antenna, levels). The block is signed off at release 1.2.
+The block is handed off as release 1.3: the RTL of 1f6b896 laid out by the flow, with its clock
+trunk rerouted by metal-only ECO 1 (level `ccalf_stats_eco1`). All figures are from run
+release-6 (runs/release-6.rst) on that level. `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit e6d5ac4 with an empty build folder built the layout and the ECO and was ended at
+the start of its sign-off, since the committed views were still release 1.2's. The views were
+published from that build (commit abc78d7), and `make signoff SIGNOFF_FLAGS=--record` at that
+commit, in the same folder with every stage current, gave **SIGNOFF PASS** (30 checks; not
+applicable: lock, antenna, levels, record), with every one of the project's own checks passing
+on the ECO's layout, the three manufacturability rules included. The release bars, `signoff run signoff/ccalf_stats_eco1.toml
+--release` on the same build at commit a190a51, gave **SIGNOFF PASS** (31 checks, record 16 of 16;
+not applicable: lock, antenna, levels). The block is signed off at release 1.3.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Sustained throughput | 4,096 cycles per CTU | 4,096 | signoff goals |
-| Bench runs on the RTL | all pass | 15 of 15 items | signoff bench |
-| Gate-level runs | synthesized and final netlist | 22 of 22 | signoff gatesim |
+| Bench runs on the RTL | all pass | 16 of 16 items | signoff bench |
+| Gate-level runs | synthesized and final netlist | 24 of 24 | signoff gatesim |
 | Mutants | 85% of 30 and 70% of 20 more | 96.7% and 100% caught | signoff mutants |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches | signoff coverage |
-| Cell count | about 49,000 | 49,659 synthesized, 55,959 in the final layout (45,487 logic cells) | signoff size |
-| Setup at SS, `func` | >= 0 | +14.3 ps (TT +130.1, FF +188.3) | signoff slack (estimate through SRAMs) |
-| Hold, all corners and modes | >= 0 | +2.4 ps worst (FF, into an SRAM's write enable; an estimate) | signoff slack |
-| Setup at SS, `shift` (200 MHz) | >= 0 | +483.4 ps | signoff slack |
-| Port skew | 5% of the period from the mean | 19.8 of 47.6 ps (SS) | signoff clocks |
-| Clock-pin slew, registers and SRAMs, TT | 60 ps | 39.1 ps | signoff clocks |
-| Clock slew at every tree pin, SS / TT / FF | 60 ps | 55.8 / 46.6 / 43.7 ps | own check |
-| Utilization of the frozen core | 46% at the start | 50.3% final with tree and repair | own check |
-| SLVT share | at most 32% of cells | 12.04% | own check |
-| Scan | 16 chains flushed at 200 MHz | 6,938 of 6,938 flops, pass | own check |
+| Cell count | about 49,000 | 49,956 synthesized, 56,433 (45,718 logic cells) in the final layout | signoff size |
+| Setup at SS, `func` | >= 0 | +15.8 ps (TT +128.0, FF +184.3) | signoff slack (estimate through SRAMs) |
+| Hold, all corners and modes | >= 0 | +1.8 ps worst (FF, `scan_in[7]` into a flop's scan input) | signoff slack |
+| Setup at SS, `shift` (200 MHz) | >= 0 | +457.8 ps | signoff slack |
+| Port skew | 5% of the period from the mean | 27.9 of 47.6 ps (SS) | signoff clocks |
+| Clock-pin slew, registers and SRAMs, TT | 60 ps | 47.1 ps | signoff clocks |
+| Clock slew at every tree pin, SS / TT / FF | 60 ps | 57.8 / 47.1 / 43.1 ps | own check |
+| Utilization of the frozen core | 46% at the start | 50.5% final with tree and repair | own check |
+| SLVT share | at most 32% of cells | 9.05% | own check |
+| Scan | 16 chains flushed at 200 MHz | 6,951 of 6,951 flops, pass | own check |
 | Four-state outputs after reset | none unknown | 0 of 438 samples | own check |
-| Reserved M7 tracks | no block wire on them | 0 of 2,271 M7 shapes | own check |
-| Clock trunk on M5 and M6 | no trunk wire below M5 | 0 wires away from the pins; 31.3 um below M5 in all, pin stacks included, of 1,177.7 um (release 1.0: 30 wires, 143.2 um) | own check |
-| Padding | every padded cell legal with one site each side | 13,392 cells, 0 violations | own check |
-| Metal-only ECO | netlist, places, clock tree, pins, outline and layers from V7 up unchanged | 0 cells added, removed, resized or moved; 41 nets rerouted | signoff frozen |
+| Reserved M7 tracks | no block wire on them | 0 of 2,278 M7 shapes | own check |
+| Clock trunk on M5 and M6 | no trunk wire below M5 | 0 wires away from the pins; 30.7 um below M5 in all, pin stacks included, of 1,262.7 um (before the ECO: 33 wires, 101.5 um) | own check |
+| Padding | every padded cell legal with one site each side | 13,572 cells, 0 violations | own check |
+| Metal-only ECO | netlist, places, clock tree, pins, outline and layers from V7 up unchanged | 0 cells added, removed, resized or moved; 45 nets rerouted | signoff frozen |
 | Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass (below) | signoff routing, drc, lvs |
-| Power | reported | 49.5 mW at TT on the workload (estimate) | signoff power |
-| Static IR drop | 2% per rail | 0.70% (estimate) | signoff ir |
+| Power | reported | 49.7 mW at TT on the workload (estimate) | signoff power |
+| Static IR drop | 2% per rail | 0.70% on VDD, 0.50% on VSS (estimate) | signoff ir |
 | Registered faults of the own checks | each caught | 11 of 11 | signoff faults |
 
 Figures that rest on the SRAMs' typical-only timing view are estimates: timing of paths through
@@ -61,7 +64,7 @@ the SRAMs, power and IR drop.
 What the drc and lvs checks read: the GDS written by the ECO's GDS stage, with each SRAM as an
 empty cell taken as its LEF pins (the kit has no SRAM layout). The drc check first compares the
 GDS with the database (no wire, via, pin or cell missing or different), then runs the kit's deck
-of 258 rules on 64 of the die's 320 windows. It found 21,130 markers in 14 rules that the kit's
+of 258 rules on 64 of the die's 320 windows. It found 20,887 markers in 14 rules that the kit's
 stock blocks also break (GATE.ACTIVE.S.4, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M1.S.6, M4.S.3, M4.S.4,
 M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2), which it counts but does
 not judge, and no marker in any other rule. The kit has no LVS deck, so the lvs check traces the
@@ -70,100 +73,43 @@ without a tap and drawings over the cells; no device is extracted.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
-## Release 1.3, not yet signed off
+## Release 1.3
 
-Release 1.3 is to hand off the RTL of commit 1f6b896, where a picture start takes the settings
-set that no stored or draining CTU holds (the Staffa-CCALF plan, Settings; the bench's run
-`freeset` fails without it), laid out by release 1.2's flow and metal-only ECO 1 with three
-changes of the flow:
+Release 1.3 is commit a190a51. Against release 1.2 it carries the RTL of 1f6b896 (the bench's run
+`freeset` fails without it) and four changes of the flow, each described in the Staffa-CCALF plan:
 
 - Placement copies the two accumulator select registers of the correlation array beside their
-  loads (`flow/register_copies.tcl`): synthesis of the new RTL mapped the correlation lanes' A1
-  stage about 190 ps slower, and without the copies setup missed by 94 ps at global route
-  (runs/release-4.rst).
+  loads (`flow/register_copies.tcl`), because synthesis of the new RTL mapped the correlation
+  lanes' A1 stage about 190 ps slower, and setup missed by 94 ps at global route without them.
 - The floorplan takes the die and every signal pin from release 1.2's abstract
   (`flow/frozen_pins.tcl`, written by `scripts/frozen_pins.py`), so the outline and pins stay the
   frozen ones whatever the netlist's area.
 - The tree stage splits a clock trunk net whose loads slew over 50 ps at SS on the placement
-  estimate (the Staffa-CCALF plan, Clock structure); without it, the new RTL's first layout
-  failed the clock-slew check at SS with 69.2 ps.
+  estimate (the Staffa-CCALF plan, Clock structure).
+- The tree stage gives a register more than 40 um from its clock buffer a buffer of its own
+  beside it, fed one level up, which holds the port skew of the luma store's write-enable
+  registers at the south and north edges.
 
 ECO 1 runs as in release 1.2, its hold branches included, so every ECO and metal-change script
-in the tree is used by `make signoff`.
+in the tree is used by `make signoff`. The runs that found these changes are release-4 and
+release-5 (runs/). Figures of the two releases, the signoff command's unless named:
 
-Run release-5 (runs/release-5.rst, picture runs/release-5.png) built it at commit 976dc7d, from a
-fresh clone with an empty build folder, and continued its ECO stage at 3f55a7c after a script
-fault. The signoff command gave **SIGNOFF FAIL**: 29 checks passed and the clocks check failed on
-one item, the port skew of `clk`
-at SS in `func`, where one port register (`u_luma_store.write_enable[0][2]_reg`, beside its SRAM's
-write enable at the south edge) is clocked 57.8 ps after the port registers' mean against a limit
-of 47.6 ps (TT 46.0, FF 40.0 ps pass). Every other check passed, the rebuilt check on views
-published from the same build among them, and so did every own check on the ECO's layout. Its
-figures against release 1.2, the signoff command's unless named:
-
-| Figure | Release 1.2 (release-3) | Release-5 |
+| Figure | Release 1.2 (release-3) | Release 1.3 (release-6) |
 |---|---|---|
-| Setup at SS / TT / FF, `func` | +14.3 / +130.1 / +188.3 ps | +11.4 / +134.5 / +189.8 ps |
-| Hold, worst | +2.4 ps (FF, into an SRAM's write enable; an estimate) | +2.3 ps (FF, `scan_in[7]` into a flop's scan input) |
-| Setup at SS, `shift` | +483.4 ps | +465.5 ps |
-| Port skew of `clk`, SS / TT / FF (limit 47.6 ps) | 19.8 / 16.9 / 15.4 ps | **57.8** / 46.0 / 40.0 ps |
-| `clk` insertion delay, SS / TT / FF | 306 / 228 / 184 ps | 321 / 239 / 192 ps |
-| Clock slew at every tree pin, SS / TT / FF (own check) | 55.8 / 46.6 / 43.7 ps | 57.0 / 46.1 / 42.6 ps |
-| Cells synthesized; in the final layout | 49,659; 55,959 | 49,956; 56,423 |
-| Cell area | 7,717.8 um2 | 7,769.7 um2 |
+| Setup at SS / TT / FF, `func` | +14.3 / +130.1 / +188.3 ps | +15.8 / +128.0 / +184.3 ps |
+| Hold, worst | +2.4 ps (FF, into an SRAM's write enable; an estimate) | +1.8 ps (FF, `scan_in[7]` into a flop's scan input) |
+| Setup at SS, `shift` | +483.4 ps | +457.8 ps |
+| Port skew of `clk`, SS / TT / FF (limit 47.6 ps) | 19.8 / 16.9 / 15.4 ps | 27.9 / 23.7 / 21.7 ps |
+| `clk` insertion delay, SS / TT / FF | 306 / 228 / 184 ps | 321 / 239 / 193 ps |
+| Clock slew at every tree pin, SS / TT / FF (own check) | 55.8 / 46.6 / 43.7 ps | 57.8 / 47.1 / 43.1 ps |
+| Cells synthesized; in the final layout | 49,659; 55,959 | 49,956; 56,433 (45,718 logic cells) |
+| Cell area | 7,717.8 um2 | 7,771.6 um2 |
 | Utilization of the frozen core (own check) | 50.3% | 50.5% |
-| SLVT share (own check) | 12.04% | 9.72% |
+| SLVT share (own check) | 12.04% | 9.05% |
 | Scan flops flushed (own check) | 6,938 | 6,951 |
-| Trunk wires below M5 away from the pins (own check): before ECO 1 / after | 30 / 0 | 24 / 0 |
+| Trunk wires below M5 away from the pins (own check): before ECO 1 / after | 30 / 0 | 33 / 0 |
 | Power at TT on the workload; static IR drop, VDD (estimates) | 49.5 mW; 0.70% | 49.7 mW; 0.70% |
-| LEF abstract (outline, pins, obstructions) | | equal to release 1.2's |
-
-So release 1.2 stays the hand-off: the target table above, the committed views, runs/signoff.csv
-and the integration notes are release 1.2's, and signoff/pending lists the port skew and the
-rebuilt check. The tree stage had hung that register about 60 um from its driver, behind two
-wire-repair buffers that stand beside the driver; the register sits in the south-west corner
-beside its SRAM, where no clock buffer stands, and is the first flop of scan chain 1.
-The tree stage now gives a register more than 40 um from its clock buffer a buffer of its own
-beside it, fed one level up (the Staffa-CCALF plan, Clock structure). On release-5's placement,
-in the tree stage alone, that register's estimated arrival at SS went from 72.1 to 27.5 ps after
-the registers' mean, with setup and hold after the tree unchanged (runs/release-5.rst); no full
-build with it has run, so the item stays open until the next `make signoff` passes.
-
-## Release 2.0 base, in development
-
-Release 2.0 is to rebuild the base layers with the same outline and pins, with fewer hold cells,
-less area and power, the trunk rule and hold met inside the flow, spare cells for metal-only ECOs,
-and a routing stage that repeats. Its flow (`flow/r2/`, `flow/spare_cells.tcl`,
-`flow/scan_reorder.tcl`) builds in `build/r2` with `make signoff-r2` and is signed off on the level
-`ccalf_stats_r2`; it is not part of `make signoff` or CI, and no build of it has passed. What the
-base changes and why is in the Staffa-CCALF plan (Release 2.0 base), from the measurements of
-release 1.2 in runs/power-1.rst. Base-1 and base-2 were built from the RTL before the settings-set
-change (1f6b896), and the base's placement script (`flow/r2/place.tcl`) does not make the
-accumulator select copies that release 1.3 needed to meet setup, so `make signoff-r2` on the
-current RTL has not been run and may miss setup.
-
-The first build, base-1 (runs/base-1.rst), ran through sign-off: SIGNOFF FAIL on one hold miss
-(-0.36 ps at FF into an SRAM's write enable, an estimate) and on fault and record items that follow
-from it or from a development run; the trunk rule (4 stubs) and clock slew at the tree pins (84.7
-ps at SS) fail among the own checks. Its figures against release 1.2:
-
-| Figure | Release 1.2 | Base-1 | Base-2 | Target of release 2.0 |
-|---|---|---|---|---|
-| Hold cells | 5,079 | 669 | 1,044 | at most 2,540 |
-| Hold-cell area | 370.3 um2 | 68.2 um2 | 106.5 um2 | at most 185.1 um2 |
-| Cell area, spares included | 7,717.81 um2 | 7,469.70 um2 | 7,507.4 um2 | below 7,717.81 um2 |
-| Power at TT on the workload (estimate) | 49.55 mW | 49.48 mW | 49.48 mW | at most 49.0 mW |
-| SLVT share | 12.04% | 7.62% | 7.33% | below 12.04% |
-| Setup at SS / hold, worst | +14.3 / +2.4 ps | +5.3 / -0.36 ps | +2.6 / +4.1 ps | not negative |
-
-Base-2, a second build with the hold repair margin at global route raised to 12 ps, passed the
-slack check (SIGNOFF FAIL on fault and record items only). Open on the base:
-the trunk net that slews at 84.7 ps (the tree stage now splits heavy trunk nets; on base-3 the
-placement estimate fell to 47.8 ps, and base-3 has not been routed through), the trunk passes' 4 stubs (the passes now block what the rule's report
-names in the next pass; no such pass has run yet), power 0.48 mW
-above its target (the spare flops add 0.07 mW; no fix found yet), and two clean builds writing
-equal final databases and views, which no run has shown yet (synthesis, placement and the clock
-tree repeated byte for byte in a second checkout).
+| LEF abstract (outline, pins, obstructions) | frozen at release 1.2 | equal to release 1.2's |
 
 ## Release 1.2
 
@@ -209,17 +155,8 @@ and slew, electrical limits, placement, routing, power grid, IR drop, DRC and LV
 above, the committed views (rebuilt, against views from another clean build) and the registered
 faults. The project's own checks pass on the ECO's layout: the three manufacturability rules
 (reserved M7 tracks, clock trunk, padding), clock slew at every tree pin, scan flush, four-state
-outputs, SLVT share and utilization. signoff/pending lists only release 1.0's trunk rule, which
-the hand-off level does not carry.
-
-Open:
-
-- The hold margin is +2.4 ps (FF, a path into an SRAM whose timing view is typical only, so an
-  estimate); the commit handshake's crossing, the worst on release 1.0 and 1.1, has its margin
-  from a branch of fixed length (below).
-- The routing stage does not repeat between clean builds (runs/repro-3.rst); the rebuilt check
-  passed, but the layouts of two builds differ in the wires of a few hundred nets.
-- tb/pending: none.
+outputs, SLVT share and utilization. At release 1.2, signoff/pending listed only release 1.0's
+trunk rule, which the hand-off level does not carry.
 
 ## Release 1.1
 
@@ -233,27 +170,65 @@ in its place, since their ECO scripts differ; release 1.2 replaces it.
 
 ## Release 1.0
 
-Release 1.0 is commit e650df8. Its layout is release-1's, and `make signoff-release1` signs it off
-alone with signoff/ccalf_stats.toml; its trunk rule stays in signoff/pending
-(`ccalf_stats.check_rules`, 30 wires). Release-1 ran `make signoff` at commit 806c7c4 and, after
+Release 1.0 is commit e650df8. Its layout is release-1's, and `make signoff-release1` at that
+commit signs it off alone with signoff/ccalf_stats.toml, with its trunk rule (30 wires) in
+signoff/pending. Release-1 ran `make signoff` at commit 806c7c4 and, after
 its first ECO stage stopped, continued in the same folder at commit 8191ff3; the release bars
 (`signoff run --release`) passed at commit 91a4ed2 on that build with 30 checks. A clean build of
 release 1.0 at e650df8 reproduced its layout in every main figure but failed sign-off's rebuilt
 check on the SDC views, which named another reference register (runs/repro-1.rst); the views now
 name theirs by a rule that does not depend on sub-picosecond differences (Staffa-CCALF plan,
-Modes). The committed views are the hand-off level's (release 1.2's), so release 1.0's
-configuration does not list them.
+Modes). The committed views are the hand-off level's, so the configuration of release 1.0's
+level does not list them.
+
+## Release 2.0 base, in development
+
+Release 2.0 is to rebuild the base layers with the same outline and pins, with fewer hold cells,
+less area and power, the trunk rule and hold met inside the flow, spare cells for metal-only ECOs,
+and a routing stage that repeats. Its flow (`flow/r2/`, `flow/spare_cells.tcl`,
+`flow/scan_reorder.tcl`) builds in `build/r2` with `make signoff-r2` and is signed off on the level
+`ccalf_stats_r2`; it is not part of `make signoff` or CI, and no build of it has passed. What the
+base changes and why is in the Staffa-CCALF plan (Release 2.0 base), from the measurements of
+release 1.2 in runs/power-1.rst. Base-1 and base-2 were built from the RTL before the settings-set
+change (1f6b896), and the base's placement script (`flow/r2/place.tcl`) does not make the
+accumulator select copies that release 1.3 needed to meet setup, so `make signoff-r2` on the
+current RTL has not been run and may miss setup.
+
+The first build, base-1 (runs/base-1.rst), ran through sign-off: SIGNOFF FAIL on one hold miss
+(-0.36 ps at FF into an SRAM's write enable, an estimate) and on fault and record items that follow
+from it or from a development run; the trunk rule (4 stubs) and clock slew at the tree pins (84.7
+ps at SS) fail among the own checks. Its figures against release 1.2:
+
+| Figure | Release 1.2 | Base-1 | Base-2 | Target of release 2.0 |
+|---|---|---|---|---|
+| Hold cells | 5,079 | 669 | 1,044 | at most 2,540 |
+| Hold-cell area | 370.3 um2 | 68.2 um2 | 106.5 um2 | at most 185.1 um2 |
+| Cell area, spares included | 7,717.81 um2 | 7,469.70 um2 | 7,507.4 um2 | below 7,717.81 um2 |
+| Power at TT on the workload (estimate) | 49.55 mW | 49.48 mW | 49.48 mW | at most 49.0 mW |
+| SLVT share | 12.04% | 7.62% | 7.33% | below 12.04% |
+| Setup at SS / hold, worst | +14.3 / +2.4 ps | +5.3 / -0.36 ps | +2.6 / +4.1 ps | not negative |
+
+Base-2, a second build with the hold repair margin at global route raised to 12 ps, passed the
+slack check (SIGNOFF FAIL on fault and record items only). Open on the base:
+the trunk net that slews at 84.7 ps (the tree stage now splits heavy trunk nets; on base-3 the
+placement estimate fell to 47.8 ps, and base-3 has not been routed through), the trunk passes' 4 stubs (the passes now block what the rule's report
+names in the next pass; no such pass has run yet), power 0.48 mW
+above its target (the spare flops add 0.07 mW; no fix found yet), and two clean builds writing
+equal final databases and views, which no run has shown yet (synthesis, placement and the clock
+tree repeated byte for byte in a second checkout).
 
 ## Known weaknesses and unchecked items
 
-- The clock trunk rule is open on release 1.0 (signoff/pending, 30 wires) and was on release 1.1
-  (4 stubs); release 1.2 meets it (runs/release-3.rst).
-- The hold margin is thin: +3.5 ps on release 1.0, +0.16 ps on release 1.1, +2.4 ps on
-  release 1.2 (FF, into an SRAM with a typical view only, so an estimate), and +2.3 ps on
-  release-5's layout of release 1.3 (FF, from `scan_in[7]`). A metal-only ECO adds
-  no cell; release 1.2's hold branches, open wires added for their capacitance, give the commit
-  handshake's crossing its margin, with a length (14 um) chosen on one layout, not computed from
-  each build's slack. The incremental detailed route of release 1.0's timing ECO stopped on flop
+- The clock trunk rule is met only after metal-only ECO 1. The flow's own final layout breaks it
+  (33 wires in release-6, listed in signoff/pending under the base level `ccalf_stats`), and so
+  did release 1.0's (30) and release 1.1's ECO (4 stubs).
+- The hold margin is thin: +1.8 ps on release 1.3 (FF, from `scan_in[7]` into a scan input of
+  the chroma input buffer, whose minimum budget is 0 ps from the mean clock arrival), +2.4 ps on
+  release 1.2 (FF, into an SRAM with a typical view only, so an estimate), +0.16 ps on
+  release 1.1 and +3.5 ps on release 1.0. A metal-only ECO adds
+  no cell; ECO 1's hold branches, open wires added for their capacitance, give the commit
+  handshake's crossing its margin, with a length (about 14 um) chosen on one layout, not computed
+  from each build's slack. The incremental detailed route of release 1.0's timing ECO stopped on flop
   pins without access points (DRT-1231), so that ECO mends hold by threshold-voltage swaps alone
   and routes nothing unless `ECO_ROUTE=1`.
 - The routing stage does not repeat between clean builds on 8 threads. Release-3 and build B1
@@ -271,15 +246,15 @@ configuration does not list them.
   regular ones, and reported one marker between two nets that it had routed together as clean,
   so the ECO checks every pass with the router's own design-rule check, routes the named
   neighbours again and blocks a marker that comes back. That check takes about 28 GB, so nothing
-  large may run beside the ECO stage, and the stage took 1 h 37 min on release-3 (four passes of
-  seven group runs each, and two branch runs).
-- The ECO stage's own log (`build/eco1/flow/final.log`) did not survive in release 1.1 and on
-  build B1, where the GDS stage after it wrote its log under the same name. Since commit 90eb558
-  the GDS stage logs to `build/eco1/flow/final_gds.log`, and release-3's ECO log survived.
-- The committed views come from another clean build (B1) than the release run, and the rebuilt
-  check passed on them: the LEF and SDC views are equal, the Liberty views differ only in digits
-  that the check does not count (runs/repro-3.rst). Release-2 had failed that check on the port
-  capacitances and the SDC reference. The `clk` reference of the SDC views lies 0.08 ps inside
+  large may run beside the ECO stage. The stage took 1 h 37 min on release-3 (four passes of
+  seven group runs each, and two branch runs) and 1 h 05 min on release-6 (five passes of eight).
+- The committed views of release 1.3 come from the build that was signed off (run release-6), so
+  its rebuilt check compared that build with its own views, and no second clean build of
+  release 1.3 has been made. Since the routing stage does not repeat, another clean build may fail
+  the rebuilt check on the Liberty or SDC views. For release 1.2 the views came from another
+  clean build (B1) and the check passed on them, with equal LEF and SDC views and Liberty views
+  that differed only in digits the check does not count (runs/repro-3.rst); release-2 had failed
+  it on the port capacitances and the SDC reference. The `clk` reference of the SDC views lies 0.08 ps inside
   the 1 ps band that picks it, and the `ring_clk` reference is simply the register nearest the
   mean, so a tenth of a picosecond in the tree's arrivals can change the SDC views' text
   (runs/eco1.rst, t27).
@@ -323,7 +298,11 @@ configuration does not list them.
   base's in `flow/r2/cts.tcl`.
 - ECO 1's stage can go on after a stop at a pass's design-rule check (`ECO_RESUME_PASS`), keeping
   the earlier passes' files; that is sound only while the passes' inputs are unchanged, which the
-  stage does not check. Release-5 went on so once (runs/release-5.rst).
+  stage does not check. Release-5 went on so once (runs/release-5.rst); release-6 ran without it.
+- The far-sink distance of the tree stage (40 um) was set on one placement, release-5's, where
+  the four write-enable registers it catches stood 44 to 62 um from their clock buffers and the
+  next register 31 um. Another placement can leave a register just under the distance with a
+  long wire.
 - The spare-cell check allows 10% fewer clusters than the share gives, for the logic cells that
   repair adds, so it would pass a layout that lost up to five whole clusters from the end of the
   numbering; one cell removed fails it.
@@ -344,18 +323,18 @@ checks, and `signoff run --early` on the placed database.
 
 | Target | Builds |
 |---|---|
-| `make` | release 1.0's flow to its final layout and views, then metal-only ECO 1 with its GDS and views |
-| `make views` | release 1.0's flow and views alone, under `build/flow` |
-| `make eco1-trunk`, `eco1-final`, `eco1-views` | the ECO on release 1.0's final database, its GDS, its views, under `build/eco1/flow` |
-| `make signoff` | the flow and the ECO, then the signoff command on `ccalf_stats_eco1` and the project's own checks on the ECO's layout (`flow/signoff.sh`); fails on any failure that signoff/pending does not list; 3 h 28 min on 8 threads in release-3; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
-| `make signoff-release1` | the same for release 1.0's final layout alone (signoff/ccalf_stats.toml) |
+| `make` | the flow to its final layout and views, then metal-only ECO 1 with its GDS and views |
+| `make views` | the flow's final layout and views alone, before ECO 1, under `build/flow` |
+| `make eco1-trunk`, `eco1-final`, `eco1-views` | the ECO on the flow's final database, its GDS, its views, under `build/eco1/flow` |
+| `make signoff` | the flow and the ECO, then the signoff command on `ccalf_stats_eco1` and the project's own checks on the ECO's layout (`flow/signoff.sh`); fails on any failure that signoff/pending does not list; about 2 h 35 min on 8 threads in release-6 (2 h 11 min to the sign-off, 22 min of sign-off and own checks); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff-release1` | the same for the flow's final layout before ECO 1 alone (signoff/ccalf_stats.toml, the level of release 1.0), whose trunk rule signoff/pending lists |
 | `make publish-views` | copies the ECO's LEF, Liberty and SDC views into `views/` and renews doc/pins.rst |
 | `make place`, `make early` | the flow through placement, and `signoff run --early` on it |
 | `make picture`, `make picture-final` | pictures of the placed and of the hand-off layout |
 | `make signoff-r2` | the release 2.0 base in `build/r2`, the signoff command on `ccalf_stats_r2` and the own checks with the spare-cell check |
 | `make r2-place`, `r2-cts`, `r2-route`, `r2-eco`, `r2-trunk`, `r2-final`, `r2-views` | the base's stages one by one |
 
-Hand-off views of release 1.2, with the stage that builds each:
+Hand-off views of release 1.3, with the stage that builds each:
 
 | View | Path | Stage |
 |---|---|---|
@@ -366,13 +345,13 @@ Hand-off views of release 1.2, with the stage that builds each:
 | Liberty, SS / TT / FF | `build/eco1/flow/views/ccalf_stats_{SS,TT,FF}.lib`, committed in `views/` | `eco1-views` (flow/views.tcl) |
 | LEF abstract | `build/eco1/flow/views/ccalf_stats.lef`, committed in `views/` | `eco1-views` (flow/abstract.tcl) |
 | SDC, `func` and `shift` | `build/eco1/flow/views/ccalf_stats_{func,shift}.sdc`, committed in `views/` | `eco1-views` (flow/views.tcl) |
-| Rule reports | `build/eco1/signoff/rules.rpt`, excerpt in runs/release-3.rst | `signoff` (scripts/check_rules.tcl) |
+| Rule reports | `build/eco1/signoff/rules.rpt`, excerpt in runs/release-6.rst | `signoff` (scripts/check_rules.tcl) |
 
-`views/` holds the views of build B1, the first clean build of release 1.2's scripts, copied by
-`make publish-views`; sign-off holds each committed view equal to the one just built, and
-release-3, a second clean build, passed that check. New scripts: scripts/route_cut.sh and
-scripts/db_order_dump.tcl cut the routing stage before its detailed route and dump a database in
-its own order, for the repeat tests of runs/repro-3.rst. doc/integration.rst is for the chip integrator.
+`views/` holds the views of run release-6, copied by `make publish-views` from the build that was
+signed off; sign-off holds each committed view equal to the one just built. scripts/route_cut.sh
+and scripts/db_order_dump.tcl cut the routing stage before its detailed route and dump a database
+in its own order, for the repeat tests of runs/repro-3.rst. doc/integration.rst is for the chip
+integrator.
 
 ## Layout of the repository
 
@@ -383,9 +362,9 @@ its own order, for the repeat tests of runs/repro-3.rst. doc/integration.rst is 
 | `tests/` | unit benches, the four-state bench, faults that each own check must catch |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per stage, settings by stage |
-| `eco/` | metal-only ECO 1 on release 1.0's final database |
+| `eco/` | metal-only ECO 1 on the flow's final database |
 | `scripts/` | the project's own checks and helpers of the flow |
 | `signoff/` | sign-off configuration with the specification's locked limits, pending items |
-| `views/` | the committed LEF abstract, Liberty models and SDC of release 1.2 |
+| `views/` | the committed LEF abstract, Liberty models and SDC of release 1.3 |
 | `doc/` | plan (specification), interface, integration notes with the pin table, design review |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
