@@ -455,21 +455,21 @@ when none of its loads is a register clock pin, and a clock gate's CLK pin count
 last trunk net in front of each gate routes partly on M3 and M4. The detailed router also leaves
 short M3 and M4 jogs beside the via stacks of nets that it routes on M5 and M6. A buffer in front
 of every gate moved the first cause but not the second (runs/route-6.rst). The hand-off level
-therefore reroutes the trunk by a metal-only ECO on release 1.0's database: guides on M5 and M6
+therefore reroutes the trunk by a metal-only ECO on the flow's final database: guides on M5 and M6
 alone away from the pins, M1 to M4 blocked there for the trunk's route except in a window around
 each pin, every other net held as it is. The trunk nets are routed in groups, so that no net
 routed in a run has a pin within 0.9 um of another's, and each run opens windows at its own
 group's pins only: a wire below M5 then stays within the rule's reach of its own pins. Release
 1.1 routed all trunk nets in one run and kept four stubs that ran into the window of another
-trunk net's pin; release 1.2 routes them in groups and meets the rule, with 0 trunk wires below
-M5 away from the pins on run release-3 (runs/eco1.rst, runs/release-3.rst).
+trunk net's pin; since release 1.2 they are routed in groups and meet the rule, with 0 trunk
+wires below M5 away from the pins on runs release-3 and release-6 (runs/eco1.rst).
 
 The rerouted trunk moves clock arrivals by a few picoseconds, and the crossings of the commit
 acknowledge and status request into the ring node's synchronizers, timed in ``shift``, lost
 their hold margin. The ECO cannot add a cell, so it gives each of these two data nets an open
 branch of wire of about 14 um, whose capacitance slows the gate that drives it. Neither net is
-timed in ``func``. On release-3 the crossing was no longer the worst hold path; the worst was
-+2.4 ps at FF, into an SRAM's write enable.
+timed in ``func``. On release-6 the crossing is not the worst hold path; the worst is +1.8 ps
+at FF, from ``scan_in[7]`` into a scan input of the chroma input buffer.
 
 Power grid and IR drop
 ----------------------
