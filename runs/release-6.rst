@@ -23,7 +23,7 @@ Stage                                      Ended      Note
 synthesis to placement                     16:50      49,956 cells; placement -1.56 ps; ``place.odb`` byte-equal to release-5's
 clock tree                                 17:01      4 far sinks, 9 trunk nets split; +8.24 / +5.44 ps; 4,740 hold buffers
 routing                                    17:43      global route +7.50 / +8.01 ps after repair; 0 violations after detailed route
-swap rounds of release 1.0's ECO           17:46      setup +16.4 ps, hold -3.1 to -0.7 ps (flow's view, 8 swaps)
+the flow's ECO swap rounds                 17:46      setup +16.4 ps, hold -3.1 to -0.7 ps (flow's view, 8 swaps)
 ECO 1                                      18:51      five passes, 0 trunk stubs; two hold branches
 ECO 1's GDS and views                      18:55      first ``make`` ended at its signoff command
 publish views, commit abc78d7              18:56      LEF abstract and pin table unchanged

@@ -225,12 +225,12 @@ tree repeated byte for byte in a second checkout).
 - The hold margin is thin: +1.8 ps on release 1.3 (FF, from `scan_in[7]` into a scan input of
   the chroma input buffer, whose minimum budget is 0 ps from the mean clock arrival), +2.4 ps on
   release 1.2 (FF, into an SRAM with a typical view only, so an estimate), +0.16 ps on
-  release 1.1 and +3.5 ps on release 1.0. A metal-only ECO adds
-  no cell; ECO 1's hold branches, open wires added for their capacitance, give the commit
-  handshake's crossing its margin, with a length (about 14 um) chosen on one layout, not computed
-  from each build's slack. The incremental detailed route of release 1.0's timing ECO stopped on flop
-  pins without access points (DRT-1231), so that ECO mends hold by threshold-voltage swaps alone
-  and routes nothing unless `ECO_ROUTE=1`.
+  release 1.1 and +3.5 ps on release 1.0. A metal-only ECO adds no cell, so ECO 1's hold
+  branches, open wires added for their capacitance, give the commit handshake's crossing its
+  margin, with a length (about 14 um) chosen on one layout, not computed from each build's slack.
+  The incremental detailed route of the flow's timing ECO (`flow/eco.tcl`) stopped on flop pins
+  without access points (DRT-1231), so that ECO mends hold by threshold-voltage swaps alone and
+  routes nothing unless `ECO_ROUTE=1`.
 - The routing stage does not repeat between clean builds on 8 threads. Release-3 and build B1
   had byte-equal checkpoints through the clock tree and equal stage logs up to 70% of the
   detailed router's first iteration, then differed in the wires of 336 nets (runs/repro-3.rst;
