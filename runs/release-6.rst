@@ -102,6 +102,9 @@ signoff/ccalf_stats_eco1.toml --release`` ran at that commit on the same build::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS ccalf_stats_eco1: 31 passed; not applicable: lock, antenna, levels
 
+CI (``.ci/run`` in a fresh clone of 2527c34, which adds only documents to a190a51, with an empty
+HOME) passed from 19:41 to 19:58.
+
 Figures
 -------
 
