@@ -142,7 +142,20 @@ Open
 - The hold margin is +1.8 ps, at FF on ``scan_in[7]`` into a scan input of the chroma input
   buffer. The minimum input budget is 0 ps from the mean arrival of ``clk``, so the margin
   rests on the two hold buffers that the flow put on that input.
-- The committed views come from this build, so the rebuilt check compared the build with its own
-  views. No second clean build of release 1.3 has been made, and the routing stage does not
-  repeat between clean builds (runs/repro-3.rst), so a later ``make signoff`` may fail the rebuilt
-  check on the Liberty or SDC views.
+- The committed views come from this build, so the release's rebuilt check compared the build
+  with its own views. A second clean build (below) repeated them.
+
+A second clean build
+--------------------
+
+``make eco1-views`` in another fresh clone, of 796bcc3 (documents only since a190a51), with an
+empty build folder, 8 threads, from 20:04 to 22:12, then ``signoff run
+signoff/ccalf_stats_eco1.toml --only rebuilt`` against the committed views::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+
+Its ``synth.v``, ``floorplan.odb``, ``pdn.odb``, ``place.odb`` and ``cts.odb`` are byte-equal to
+release-6's. ``route.odb`` differs, as in runs/repro-3.rst, with the same global-route figures
+(+7.50 / +8.01 ps) and the same flow's ECO view (+16.4 / -0.7 ps). ECO 1 again took five passes.
+The LEF abstract and both SDC views are byte-equal to the committed ones, and the Liberty views
+differ within the check's tolerance. No other check ran on this build.

@@ -249,9 +249,10 @@ tree repeated byte for byte in a second checkout).
   large may run beside the ECO stage. The stage took 1 h 37 min on release-3 (four passes of
   seven group runs each, and two branch runs) and 1 h 05 min on release-6 (five passes of eight).
 - The committed views of release 1.3 come from the build that was signed off (run release-6), so
-  its rebuilt check compared that build with its own views, and no second clean build of
-  release 1.3 has been made. Since the routing stage does not repeat, another clean build may fail
-  the rebuilt check on the Liberty or SDC views. For release 1.2 the views came from another
+  its rebuilt check compared that build with its own views. A second clean build of 796bcc3
+  through `make eco1-views` (runs/release-6.rst) passed `signoff run --only rebuilt` against them,
+  with equal LEF and SDC views, although its routed database differed from release-6's. Only the
+  rebuilt check ran on that build. For release 1.2 the views came from another
   clean build (B1) and the check passed on them, with equal LEF and SDC views and Liberty views
   that differed only in digits the check does not count (runs/repro-3.rst); release-2 had failed
   it on the port capacitances and the SDC reference. The `clk` reference of the SDC views lies 0.08 ps inside
