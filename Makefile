@@ -92,7 +92,7 @@ views: final
 	    flow/views.tcl $(SDC) -- $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 
-# Metal-only ECO 1 on release 1.0's final database, in a build folder of its own that the same
+# Metal-only ECO 1 on the flow's final database, in a build folder of its own that the same
 # GDS, view and check scripts read: the clock trunk rerouted on M5 and M6, then its GDS and views
 ECO_BUILD := $(BUILD_DIR)/eco1
 ECO_FLOW := $(ECO_BUILD)/flow
@@ -127,7 +127,7 @@ publish-views: eco1-views
 
 # Sign-off: the signoff command, then the project's own checks. Only a failure that signoff/pending
 # lists may stand. make signoff judges the hand-off level, the ECO's layout; signoff-release1 judges
-# release 1.0's final layout alone.
+# the flow's final layout before ECO 1, alone.
 signoff: eco1-views
 	SIGNOFF_CONFIG=signoff/ccalf_stats_eco1.toml SIGNOFF_OUT=$(BUILD_DIR)/signoff/ccalf_stats_eco1 \
 	  BUILD_DIR=$(ECO_BUILD) sh flow/signoff.sh
@@ -170,7 +170,7 @@ ci-unit:
 	tests/unit/run_queue.sh
 	scripts/four_state.sh
 
-# Release 2.0 base, in a build folder of its own until it replaces release 1.2: the same RTL,
+# Release 2.0 base, in a build folder of its own until it replaces the flow's layout: the same RTL,
 # outline and pins, with spare cells, scan chains re-ordered by clock leaf, delay cells for hold,
 # a repeatable routing stage that ends with the trunk on M5 and M6, and Vt recovery
 R2_BUILD := $(BUILD_DIR)/r2

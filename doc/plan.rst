@@ -339,11 +339,11 @@ or, for a clock with no register that close (the ring clock), the register neare
 Within the band the choice follows the names alone, so it changes only when a register crosses
 the band's edge, and the views stage prints how far the nearest such register is from it. The
 budgets of the views thus stand up to 1 ps from the signed-off ones, well inside the 8 ps of hold
-uncertainty. Release 1.2's views name ``u_cand_dist.copy_error_reg/CLK`` for ``clk`` in both of
-two clean builds (0.92 ps from the mean, 0.08 ps inside the band; runs/repro-3.rst). Earlier,
-release 1.0's functional view named
-``u_cand_dist.stage_last[3]_reg/CLK`` (0.85 ps from the mean) where the helper had named
-``u_corr_array.g_lane[11].u_lane.accumulator_one[11]_reg/CLK``.
+uncertainty. Release 1.3's views name ``u_cand_dist.g_lane[1].u_lane.error[0]_reg/CLK`` for
+``clk``: 0.17 ps from the mean and 0.83 ps inside the band on run release-6, 0.28 and 0.72 ps on a
+second clean build, where the helper named
+``u_corr_array.g_lane[3].u_lane.accumulator_zero[9]_reg/CLK`` on the one and
+``u_corr_array.g_lane[10].u_lane.sum_zero[15]_reg/CLK`` on the other (runs/release-6.rst).
 
 Floorplan
 ---------
@@ -613,7 +613,7 @@ The views of the base choose their reference register with a guard of 0.5 ps. Th
 at 1 ps and widens in steps of 0.5 ps up to 5 ps until, walking the registers by name, the first
 one whose offset from the mean lies within the band lies at least 0.5 ps inside its edge, and
 every register before it lies at least 0.5 ps outside. A change of choice then needs a register
-to move by 0.5 ps, where release 1.2's band left 0.08 ps.
+to move by 0.5 ps, where the flow's band keeps no fixed guard (0.83 ps on run release-6).
 
 RTL freeze
 ----------

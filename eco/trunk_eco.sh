@@ -1,5 +1,5 @@
 #!/bin/sh
-# Metal-only ECO 1 on release 1.0's final database: route passes, each in groups of trunk nets,
+# Metal-only ECO 1 on the flow's final database: route passes, each in groups of trunk nets,
 # the router's design-rule check of each pass, then the hold branches and their check, every one
 # an OpenROAD run of its own
 # Usage: ECO_START=file.odb BUILD_DIR=build/eco1 [OPENROAD=command] sh eco/trunk_eco.sh
@@ -79,7 +79,7 @@ trunk_stubs() {
 # spacing against the held nets went unseen in the route and were found by sign-off. So each pass
 # is checked as a whole, and a held net that a new marker names is routed again in the next pass
 # with the group of the trunk net that the marker names with it. A marker that comes back after
-# its nets were routed together is blocked in the next pass. Every pass starts from release 1.0's
+# its nets were routed together is blocked in the next pass. Every pass starts from the flow's final
 # database again; at most six passes.
 pass=$((resume > 0 ? resume : 1))
 while :; do

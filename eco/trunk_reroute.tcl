@@ -1,4 +1,5 @@
-# One route pass of metal-only ECO 1: the clock trunk of release 1.0 rerouted on M5 and M6
+# One route pass of metal-only ECO 1: the clock trunk of the flow's final layout rerouted on M5
+# and M6
 # Usage: ECO_START=start.odb ECO_RESULT=pass.odb ECO_REACH=0.35|0.42|none ECO_GROUP=1..n
 #        [ECO_NETS_FILE=file ECO_PERSIST_FILE=file] BUILD_DIR=build/eco1
 #        openroad -exit eco/trunk_reroute.tcl

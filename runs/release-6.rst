@@ -159,3 +159,31 @@ release-6's. ``route.odb`` differs, as in runs/repro-3.rst, with the same global
 (+7.50 / +8.01 ps) and the same flow's ECO view (+16.4 / -0.7 ps). ECO 1 again took five passes.
 The LEF abstract and both SDC views are byte-equal to the committed ones, and the Liberty views
 differ within the check's tolerance. No other check ran on this build.
+
+Reference register of the SDC views
+-----------------------------------
+
+The views stage's lines for the two SDC views, equal in ``func`` and ``shift``, read from
+``build/eco1/flow/views/ccalf_stats_func.log`` and ``ccalf_stats_shift.log`` of release-6::
+
+    views: ring_clk reference u_ring_node.staging_coeff[105]_reg/CLK, 3.948 ps from the mean, 0.000 ps from a change of choice, in place of u_ring_node.staging_coeff[105]_reg/CLK
+    views: clk reference u_cand_dist.g_lane[1].u_lane.error[0]_reg/CLK, 0.170 ps from the mean, 0.830 ps from a change of choice, in place of u_corr_array.g_lane[3].u_lane.accumulator_zero[9]_reg/CLK
+
+and of the second clean build::
+
+    views: ring_clk reference u_ring_node.staging_coeff[105]_reg/CLK, 3.948 ps from the mean, 0.000 ps from a change of choice, in place of u_ring_node.staging_coeff[105]_reg/CLK
+    views: clk reference u_cand_dist.g_lane[1].u_lane.error[0]_reg/CLK, 0.284 ps from the mean, 0.716 ps from a change of choice, in place of u_corr_array.g_lane[10].u_lane.sum_zero[15]_reg/CLK
+
+The register that the SDC's helper names moved between the builds; the views' reference did
+not. The ``ring_clk`` reference is the register nearest the mean, so its printed margin is 0 by
+construction.
+
+M7 on the trunk nets before ECO 1
+---------------------------------
+
+The 37 trunk nets of release-6, walked as ``eco/trunk_reroute.tcl`` walks them (from each clock
+port through buffers to the nets that end at a clock gate's CLK) on ``build/flow/final.odb``,
+were looked up in the two DEF files that the signoff command's frozen check wrote. One, net4138,
+has an M7 wire of 1.15 um in the flow's final layout (``NEW M7 ( 27920 2384 ) ( * 3536 )``, at
+1,000 units a micron), and none has one after ECO 1. The look-up was a one-off script and is not
+in the tree.

@@ -4,7 +4,7 @@
 # Usage: scripts/hold_census.sh   (CENSUS_BUILD=the release's build folder, default build;
 #        CENSUS_WORK=folder for tables and logs, default CENSUS_BUILD/census;
 #        CENSUS_SPEF_DIR=folder of SS.spef, TT.spef and FF.spef, default the sign-off release's;
-#        CENSUS_LAYOUT=the final database, default release 1.2's; CENSUS_STAGES=the flow's
+#        CENSUS_LAYOUT=the final database, default ECO 1's; CENSUS_STAGES=the flow's
 #        checkpoints under CENSUS_BUILD/flow in their order)
 set -u
 

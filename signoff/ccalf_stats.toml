@@ -1,4 +1,4 @@
-# Sign-off configuration of ccalf_stats, flat on ASAP7: release 1.0's final layout
+# Sign-off configuration of ccalf_stats, flat on ASAP7: the flow's final layout before ECO 1
 include = ["signoff/ccalf_stats.limits.toml", "signoff/ccalf_stats.power.toml"]
 design = "design.json"
 

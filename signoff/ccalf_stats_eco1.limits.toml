@@ -1,4 +1,4 @@
-# Staffa-CCALF statistics engine, metal-only ECO 1 on release 1.0: the specification's limits, unchanged
+# Staffa-CCALF statistics engine, metal-only ECO 1 on the flow's final layout: the specification's limits, unchanged
 kind = "block"
 kit = "asap7"
 cells = 98000                 # twice the planned 49,000 cells

@@ -1,4 +1,5 @@
-# Sign-off configuration of ccalf_stats_eco1: release 1.0 with its clock trunk rerouted by a metal-only ECO
+# Sign-off configuration of ccalf_stats_eco1: the flow's final layout with its clock trunk rerouted
+# by a metal-only ECO
 include = ["signoff/ccalf_stats_eco1.limits.toml", "signoff/ccalf_stats.power.toml"]
 design = "design.json"
 
@@ -7,13 +8,14 @@ synth = "build/flow/synth.v"
 odb = "build/eco1/flow/final.odb"
 gds = "build/eco1/flow/final.gds"
 
-# Wires and vias only: every cell, place, pin and connection of release 1.0 stays, and so do the
-# wires and vias from V7 up. The ECO may touch M1 to M7 and V1 to V6, where the trunk nets run.
+# Wires and vias only: every cell, place, pin and connection of the flow's final layout stays, and
+# so do the wires and vias from V7 up. The ECO may touch M1 to M7 and V1 to V6, where the trunk
+# nets run.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the ECO reroutes the clock trunk nets on M5 and M6 with via stacks down to their pins on M1, routes again the few held nets that the router's check names beside them, and gives the two handshake nets into the ring node's synchronizers an open branch on M2 to M4 for hold; it routes nothing new above M6, but one trunk net of release 1.0 had a short M7 wire, which goes with it"
+reason = "the ECO reroutes the clock trunk nets on M5 and M6 with via stacks down to their pins on M1, routes again the few held nets that the router's check names beside them, and gives the two handshake nets into the ring node's synchronizers an open branch on M2 to M4 for hold; it routes nothing new above M6, but a trunk net of the flow's final layout can have a short M7 wire, which goes with it (in run release-6, net4138 had one of 1.15 um)"
 
 [[mode]]
 name = "func"

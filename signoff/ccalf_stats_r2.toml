@@ -33,7 +33,7 @@ what = "latch"
 names = ["scan_lockup_ring"]
 reason = "lockup latch between the core-clock part of scan chain 8 and its ring-clock tail"
 
-# Figures that release 2.0 is compared on with release 1.2, recorded without a bound
+# Figures that release 2.0 is compared on with the hand-off layout, recorded without a bound
 [[goal]]
 figure = "power_mw"
 

@@ -1,4 +1,4 @@
-# Settings of the release 2.0 base: release 1.2's settings with the changes below, by stage
+# Settings of the release 2.0 base: the flow's settings with the changes below, by stage
 
 source flow/settings.tcl
 

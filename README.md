@@ -92,7 +92,9 @@ Release 1.3 is commit a190a51. Against release 1.2 it carries the RTL of 1f6b896
 
 ECO 1 runs as in release 1.2, its hold branches included, so every ECO and metal-change script
 in the tree is used by `make signoff`. The runs that found these changes are release-4 and
-release-5 (runs/). Figures of the two releases, the signoff command's unless named:
+release-5 (runs/). Commits after a190a51 change documents, comments and configuration headers
+only; a stage hashes its scripts' whole text, so a build folder of a190a51 runs ECO 1 and the
+stages after it again at a later commit. Figures of the two releases, the signoff command's unless named:
 
 | Figure | Release 1.2 (release-3) | Release 1.3 (release-6) |
 |---|---|---|
@@ -165,8 +167,8 @@ left 4 trunk wires below M5 away from the pins, stubs that ran into the window o
 net's pin; its hold margin was +0.16 ps. Its release run built release 1.0 at 807f1b3 and ran the
 ECO and the sign-off at b592146 in the same folder; that sign-off failed the rebuilt check against
 views from another build, and the release bars, with the views published from it, gave SIGNOFF
-PASS with the trunk rule in signoff/pending. `make` at later commits builds release 1.2's ECO
-in its place, since their ECO scripts differ; release 1.2 replaces it.
+PASS with the trunk rule in signoff/pending. `make` at later commits builds their own ECO in its
+place, since the ECO scripts differ; release 1.2 replaced it.
 
 ## Release 1.0
 
@@ -255,10 +257,12 @@ tree repeated byte for byte in a second checkout).
   rebuilt check ran on that build. For release 1.2 the views came from another
   clean build (B1) and the check passed on them, with equal LEF and SDC views and Liberty views
   that differed only in digits the check does not count (runs/repro-3.rst); release-2 had failed
-  it on the port capacitances and the SDC reference. The `clk` reference of the SDC views lies 0.08 ps inside
-  the 1 ps band that picks it, and the `ring_clk` reference is simply the register nearest the
-  mean, so a tenth of a picosecond in the tree's arrivals can change the SDC views' text
-  (runs/eco1.rst, t27).
+  it on the port capacitances and the SDC reference. The `clk` reference of release 1.3's SDC
+  views, `u_cand_dist.g_lane[1].u_lane.error[0]_reg/CLK`, lies 0.83 ps inside the 1 ps band that
+  picks it (0.17 ps from the mean; run release-6's views stage log, runs/release-6.rst; 0.72 ps
+  on the second clean build). The `ring_clk` reference is simply the register nearest the mean,
+  so a change in the tree's arrivals that brings another ring-clock register nearer changes the
+  SDC views' text.
 - The flow picks one register as the port budgets' reference for both corners, where sign-off
   picks one at each corner, so the flow's hold on the input ports can differ from sign-off's by a
   few picoseconds.
@@ -279,9 +283,9 @@ tree repeated byte for byte in a second checkout).
   without it.
 - Every stage hashes the whole settings file, so a change to any setting reruns synthesis and
   everything after it.
-- Until the switch, the base's stage scripts in `flow/r2/` repeat most of release 1.2's
-  (`flow/place.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/views.tcl`), which stay as they were
-  built; the switch retires the older copies.
+- Until the switch, the base's stage scripts in `flow/r2/` repeat most of the flow's own
+  (`flow/place.tcl`, `flow/cts.tcl`, `flow/route.tcl`, `flow/views.tcl`); the switch retires the
+  older copies.
 - Synthesis maps the flat design in one ABC run, so an edit anywhere can move the mapping of
   unrelated logic: the settings-set change left the correlation lanes' A1 stage about 190 ps
   slower at synthesis (runs/release-4.rst). The accumulator select copies at placement gave the
