@@ -104,6 +104,8 @@ signoff/ccalf_stats_eco1.toml --release`` ran at that commit on the same build::
 
 CI (``.ci/run`` in a fresh clone of 2527c34, which adds only documents to a190a51, with an empty
 HOME) passed from 19:41 to 19:58.
+It passed again in a fresh clone of a56381c, which changes comments, configuration headers and
+documents only, in 1,090 s.
 
 Figures
 -------
